@@ -1,0 +1,169 @@
+==========================================
+Kinneret-LBT Design Review
+==========================================
+
+.. sectnum::
+
+Method
+======
+
+The plan was read against the requirements alone, once for ordinary
+operation, once for limits, errors and mode changes, and once for budgets.
+Every row below states a failing case that can be shown, its severity, the fix
+that the design carries or the reason for none, and the test or run that
+covers it. Rows R1 to R10 come from the review of the plan. Rows R11 to R14
+come from a second reading of the plan against the same requirements, and
+rows from R15 on were found while the specification was written.
+
+Findings
+========
+
+The findings and their coverage follow. A run named ``test=NAME`` is a run of
+the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - ``txout_tready`` low for one cycle while the output stage is loaded
+       from a registered ready loses beat k and sends beat k+1 twice.
+     - high
+     - ``txout_tready`` drives only the load enable of the output registers,
+       and a two-entry buffer lets the rest of the pipeline stall on a
+       register. It is the one port without a register behind it, and the
+       constraints give the reason.
+     - ``test=txstall``
+   * - R2
+     - The first bin of a window is bin 0, which a normal map leaves
+       unmapped, so no accumulator clears and the next window starts from the
+       old totals.
+     - high
+     - On a window's first bin every accumulator takes zero as feedback,
+       mapped or not.
+     - ``test=workload``, ``test=commit``
+   * - R3
+     - After a core reset in mid-traffic the counters start on any sample, so
+       frames mix antennas and a half-filled FFT stage never drains.
+     - high
+     - The input discards samples until ``sense_tuser``. A misplaced marker
+       sets a sticky error, completes the open symbol with zeros and
+       realigns.
+     - ``test=reset_core``, ``test=framing``
+   * - R4
+     - After power-up or a core reset the pages are random or half written,
+       and the first symbols leave with arbitrary gains on busy RB sets.
+     - high
+     - Gains are forced to zero from reset until the first swap, and the
+       latched outcomes reset to not granted.
+     - ``test=swap``, ``test=reset_core``
+   * - R5
+     - ``rst_core_n`` asserted between edges while ``sense_tvalid`` is high
+       leaves a synchronously cleared ``sense_tready`` high to the next edge,
+       so logic in reset accepts one beat.
+     - high
+     - The port handshake flip-flops are cleared asynchronously and kept off
+       the scan chains.
+     - ``test=reset_core``, ``test=reset_reg``
+   * - R6
+     - At ``TAPS`` 6 or 7 a contiguous grouping of past samples leaves E2
+       and O2 holding nothing.
+     - medium
+     - The lanes are interleaved, group A holding past samples 1, 4 and 7,
+       group B 2, 5 and 8, group C 3, 6 and 9.
+     - structure check of the synthesized netlist, model comparison at the
+       chosen ``TAPS``
+   * - R7
+     - A stall between the once-per-PRB page read and its use applies PRB
+       k+1's gain to PRB k's last subcarrier, or loses it.
+     - medium
+     - Page read data is captured in the cycle it is valid, stalled or not,
+       and held until its PRB reaches the multiplier.
+     - ``test=txstall``
+   * - R8
+     - Pages A and B placed upright with pins east put page A's 75 pins
+       against page B's obstructed edge, with no room for hold buffers.
+     - high
+     - The pages face a shared channel, A with pins east and B with pins
+       west, and the TX datapath lies east of page B.
+     - placed-design check (orientation and pin facing), detailed route
+   * - R9
+     - A 256-cycle state sweep after reset stalls the sensing input for
+       about 237 samples.
+     - high
+     - No sweep. Read data is forced to zero in the first symbol after
+       alignment, when each entry is read exactly once.
+     - ``test=reset_core``, ``FIGURE sense_stall_cycles`` of ``test=workload``
+   * - R10
+     - A keep-out drawn at rounded coordinates covers 5.8% of the outline and
+       leaves strips of the monitor's square open to cells and M1 to M4.
+     - medium
+     - The square is computed from the die by query and rounded outward to
+       the row and track grid.
+     - placed-design check (area, centre, no cell or M1 to M4 shape inside)
+   * - R11
+     - The first window after a core reset holds only the symbols after the
+       alignment, from a filter in zero state, so a busy subband reads idle
+       and its machine counts an idle window.
+     - high
+     - A window is flagged, and counts as busy in every subband, unless it
+       began after a ``sense_tlast`` seen since the alignment and at least
+       ``TAPS - 1`` symbols after it, and had no framing error.
+     - ``test=framing``, ``test=reset_core``
+   * - R12
+     - If the mask takes the latest assessment as its outcome, a subband
+       with backoff slots still to count is transmitted, and if it takes the
+       state machine's outcome, a busy reading during the block's own burst
+       zeroes the rest of the burst.
+     - high
+     - The mask's outcome is access granted. It is set when backoff ends,
+       held through the occupancy whatever the assessments say, and cleared
+       by a release command, the occupancy limit or a disable.
+     - ``test=access``
+   * - R13
+     - After a core reset in mid-symbol the TX source continues, and the
+       block counts from a subcarrier that is not the first, so every later
+       PRB takes another PRB's gain. A missing ``txin_tlast`` takes the PRB
+       index past 216.
+     - high
+     - Gains are zero until the first ``txin_tlast``, counting restarts
+       after every ``txin_tlast``, and an early or missing one sets
+       ``STATUS.tx_framing`` and forces zero gain up to the next.
+     - ``test=reset_core``, ``test=swap``
+   * - R14
+     - A map change in mid-window splits a busy signal's energy between two
+       subbands, so both read idle, and a window can end with a partly
+       written map. With immediate effect the result depends on the phase of
+       the register clock.
+     - high
+     - The map, thresholds and access parameters are shadow registers. A
+       commit loads them before the first bin of the next window, which uses
+       them unchanged throughout.
+     - ``test=commit``
+   * - R15
+     - The next window's first bin can follow the last bin in the very next
+       cycle, while the ended window is still compared. A commit taken at
+       that boundary would compare the ended window against the new
+       thresholds.
+     - medium
+     - The thresholds and parameters of a window are held with its totals
+       until its status beat is formed.
+     - ``test=commit``
+   * - R16
+     - A register write to the shadow page in the cycle in which a swap takes
+       effect would reach the macro that has just become active, which the
+       TX side reads in that cycle through the same single port.
+     - medium
+     - A page access always goes to the macro that is not active in its own
+       cycle. The interface datasheet gives the order.
+     - ``test=swap``
+   * - R17
+     - A zero LFSR seed locks the backoff draw at zero forever.
+     - low
+     - A zero seed loads as ``16'h0001``.
+     - ``test=access``

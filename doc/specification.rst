@@ -1,0 +1,551 @@
+==========================================
+Kinneret-LBT Specification
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Kinneret-LBT senses the four 20 MHz subbands of one 80 MHz NR-U carrier and
+masks the transmit spectrum by their outcomes. Eight antennas stream complex
+samples into a 64-branch polyphase filter bank, a polyphase FIR followed by a
+radix-2² 64-point FFT. Bin powers are summed per subband over a sensing window,
+and four Cat-4 channel-access state machines turn each window's energies into a
+status beat for the MAC scheduler. On the transmit side, each PRB of the stream
+to the IFFT is scaled by a gain that the access outcomes of its own and its
+neighbouring subband select.
+
+The block is one flat level, ``kinneret_lbt``, hardened on ASAP7 with eight
+SRAM macros. The SoC holds two instances, one per carrier. The top-level
+parameter ``TAPS`` (taps per branch, 6 to 10) sets the size of the filter.
+
+The main figures of the block follow.
+
+=============================  ==========================================
+Item                           Value
+=============================  ==========================================
+Core clock ``clk_core``        941 ps (1.0627 GHz)
+Register clock ``clk_reg``     4.0 ns, asynchronous to the core
+Sensing input                  8 antennas, 10-bit I and Q, one sample a cycle
+Symbol                         512 samples (8 antenna blocks of 64)
+Filter                         64 branches, ``TAPS`` taps, 12-bit coefficients
+FFT                            64 points, 16-bit input, 19-bit output
+Energy accumulators            4, 36 bits, saturating
+Window latency                 at most 96 cycles (92 by design)
+TX stream                      16-bit I and Q, 217 PRBs of 12 subcarriers
+Memories                       6 × ``fakeram_256x64``, 2 × ``fakeram7_256x32``
+=============================  ==========================================
+
+Arithmetic conventions
+----------------------
+
+Every sample and coefficient is two's complement. Every narrowing of a value
+rounds half up and then saturates to the narrower width. Rounding half up by
+``k`` bits is ``(v + 2^(k-1)) >> k`` with an arithmetic shift, and saturation
+to ``w`` signed bits clamps to ``-2^(w-1)`` and ``2^(w-1) - 1``. Flooring is
+never used, because it biases bin 0. Where the range of a value proves that a
+narrowing cannot overflow, the saturation is the identity and is not built;
+each such case is named below with its bound. The reference model in
+``model/`` computes every output of the block bit-exactly.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clocks, asynchronous to each other. The SDC clock names
+equal the port names.
+
+===========  ============  ===========  ===================================================
+Clock        Function      Shift        Domain
+===========  ============  ===========  ===================================================
+clk_core     0.941 ns      10 ns        datapath, detection, TX mask, register bank, SRAMs
+clk_reg      4.0 ns        10 ns        register port front end (``reg_port``)
+===========  ============  ===========  ===================================================
+
+The only crossings are the register handshake (``reg_port`` to ``reg_bridge``
+and back, two-flop synchronizers on the request and acknowledge levels) and the
+two reset releases.
+
+Resets
+------
+
+Each domain has an active-low reset input, ``rst_core_n`` and ``rst_reg_n``.
+Each is asserted asynchronously and released through a two-flop reset
+synchronizer in its own domain. ASAP7 has no scan flip-flop with an
+asynchronous reset, so ordinary control registers are reset synchronously from
+the synchronized reset, and datapath registers have no reset.
+
+The handshake flip-flops that drive ports (``sense_tready``, ``txin_tready``,
+``txout_tvalid``, ``status_valid``, ``reg_ack``) are cleared asynchronously by
+their domain's reset. No transfer can therefore complete at the first edge
+after a reset is asserted. These flip-flops, the synchronizers and the reset
+synchronizers are not on scan chains.
+
+A core reset alone does the following.
+
+* ``sense_tready`` and ``txin_tready`` fall at once and rise in the first
+  cycle after the synchronized release.
+* The sensing input is unaligned and discards samples until one with
+  ``sense_tuser`` (section 3).
+* Pipeline valid bits, the window qualification, the accumulators' first-bin
+  state, the channel-access machines (all ``OFF``), the LFSRs, the register
+  bank and both page-swap states return to their reset values.
+* TX gains are forced to zero until a page has been swapped in and the TX
+  stream has been realigned on ``txin_tlast`` (section 9).
+* A register request that is waiting in ``reg_port`` is served once the core
+  is out of reset. ``reg_ack`` never rises while the core is in reset.
+
+A register-domain reset alone returns ``reg_port`` to idle and drops its
+request level. The core side sees the request fall and returns to idle. A core
+access that was already started completes inside the core, and its
+acknowledge is discarded. The core keeps running throughout.
+
+Modes
+-----
+
+The block has two modes. In ``func`` both clocks run at their function
+periods, and ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks run
+at 10 ns, ``scan_en`` and ``test_mode`` are 1, and the 12 scan chains shift.
+Clock gates pass the clock while ``scan_en`` or ``test_mode`` is high.
+
+Sensing input
+=============
+
+The sensing input (``sense_input``) is an AXI4-Stream slave with a two-entry
+skid buffer, so ``sense_tready`` is a register. Each beat carries one complex
+sample, I in ``sense_tdata[9:0]`` and Q in ``sense_tdata[25:16]``. The other
+bits are ignored.
+
+A symbol is 512 samples in antenna-major order. Sample ``s`` of a symbol
+(0 to 511) belongs to antenna ``s / 64`` and branch ``s mod 64``.
+``sense_tuser`` marks sample 0 of a symbol, and ``sense_tlast`` marks sample
+511 of the last symbol of a sensing window. A window is a whole number of
+symbols.
+
+Alignment
+---------
+
+After a core reset the input is unaligned. It accepts and discards every
+sample until one arrives with ``sense_tuser`` high. That sample is sample 0,
+and counting starts from it. This event is called alignment.
+
+The markers are then checked against the count, with these outcomes.
+
+=====================================  ===============================================================
+Event                                  Outcome
+=====================================  ===============================================================
+``tuser`` at count 0                   normal
+``tuser`` missing at count 0           framing error. Counting continues unchanged.
+``tuser`` at count ``s`` ≠ 0           framing error. The open symbol is completed with zero samples
+                                       at counts ``s`` to 511 while ``sense_tready`` is low. The
+                                       marked sample is then accepted as count 0 of a new symbol, and
+                                       this is a new alignment.
+``tlast`` at count 511                 window end
+``tlast`` at count ``s`` ≠ 511         framing error. The marked sample is accepted at count ``s``,
+                                       the symbol is completed with zero samples at counts ``s+1`` to
+                                       511 while ``sense_tready`` is low, and the window ends on the
+                                       last zero sample.
+``tlast`` missing at the window end    not detectable. The window goes on to the next ``tlast``.
+=====================================  ===============================================================
+
+A misplaced ``tuser`` does not end the window, which runs on to the next
+``tlast``. A window ended by a misplaced ``tlast`` counts as a seen ``tlast``
+for the qualification below, and zero-filled symbols count towards the
+``TAPS - 1`` symbols of warm-up.
+
+A sample that carries both markers at a count other than 0 is handled as a
+misplaced ``tuser`` first. After the realignment it sits at count 0, where its
+``tlast`` is misplaced too. A framing error sets the sticky bit
+``STATUS.sense_framing`` and flags the window in which it occurs.
+
+Zero samples are inserted only after a framing error. In normal operation
+``sense_tready`` is low only during a core reset.
+
+Window qualification
+--------------------
+
+A window is clean only when all of these hold, and is flagged otherwise.
+
+* No framing error occurred in it.
+* It began after a ``sense_tlast`` that was seen since the last alignment, so
+  the first window after an alignment is always flagged.
+* Its first symbol is at least ``TAPS - 1`` symbols after the alignment
+  symbol, so that every filter state word holds real samples.
+
+A flagged window counts as busy in every subband (section 7) and is marked in
+its status beat. Its energies are still computed and reported.
+
+Polyphase filter
+================
+
+Function
+--------
+
+For antenna ``a``, branch ``b`` and symbol ``m``, let ``x[m]`` be the sample
+(I and Q alike). The filter output is
+
+``S = Σ_{k=0}^{TAPS-1} c[k·64 + b] · x[m - k]``
+
+computed separately for I and Q, where ``x[m - k]`` is the sample of the same
+antenna and branch ``k`` symbols earlier. Samples from before the current
+alignment symbol are taken as zero. The output is ``y = sat16((S + 16) >> 5)``.
+
+A product is 22 bits and the sum at most 26 bits. Saturation is reachable: a
+full-scale sample pattern that matches the coefficient signs gives about
+43,000 before saturation.
+
+Prototype and coefficients
+--------------------------
+
+The prototype has ``N = 64 · TAPS`` coefficients, a sinc with one zero
+crossing per 64 coefficients under a Hamming window.
+
+* ``w[n] = 0.54 - 0.46 · cos(2πn / (N - 1))``
+* ``h[n] = w[n] · sinc((n - (N - 1)/2) / 64)``, with ``sinc(t) = sin(πt)/(πt)``
+* ``c[n] = sat12(floor(2048 · h[n] + 0.5))``
+
+The coefficients are computed in double precision by
+``model/generate_roms.py``. It writes ``rtl/pfb_coefficient_rom.v`` for every
+``TAPS`` from 6 to 10, and the RTL selects the table by parameter. The largest
+coefficient rounds to 2048 and saturates to 2047.
+
+State memories
+--------------
+
+The past samples ``x[m-1]`` to ``x[m-TAPS+1]`` of each antenna and branch are
+held in six ``fakeram_256x64`` macros. Even branches use bank E (E0, E1, E2)
+and odd branches bank O (O0, O1, O2), at address ``{antenna[2:0], branch[5:1]}``.
+Each 64-bit word holds three 20-bit lanes, lane ``j`` in bits
+``20j+19 : 20j`` as ``{Q[9:0], I[9:0]}``. Bits 63 to 60 are written as zero.
+
+The lanes are interleaved so that every macro holds state at every ``TAPS``
+from 6 to 10.
+
+=========  ========  ==============================
+Group      Macros    Past samples in lanes 0, 1, 2
+=========  ========  ==============================
+A          E0, O0    1, 4, 7
+B          E1, O1    2, 5, 8
+C          E2, O2    3, 6, 9
+=========  ========  ==============================
+
+Lanes that hold a past sample at or beyond ``TAPS`` are written as zero.
+
+A sample reads its branch's bank and writes the shifted state back to it
+(new past sample 1 is the current sample, new past sample ``k`` is old
+``k - 1``). Consecutive samples alternate between banks, so each bank is read
+at most every other cycle. A write-back waits in a one-entry register per bank
+for the next cycle without a read of that bank. An entry is read again only
+512 samples later, so no bypass is needed.
+
+In the first symbol after each alignment every entry is read exactly once, and
+the read data is forced to zero in place of a memory sweep. The filter thus
+starts from zero state after every reset or realignment, with no stall.
+
+FFT
+===
+
+Algorithm
+---------
+
+The FFT (``fft64``) takes each antenna block of 64 filter outputs as one frame,
+input index ``n`` equal to the branch. It is a radix-2² decimation-in-frequency
+transform in three stage pairs. Pair ``p`` (1 to 3) works on sub-blocks of
+length ``L = 64, 16, 4``, with input width ``w = 15 + p`` bits.
+
+1. Butterfly I, over each sub-block, for ``n < L/2``:
+   ``u[n] = x[n] + x[n + L/2]`` and ``u[n + L/2] = x[n] - x[n + L/2]``.
+   Exact, ``w + 1`` bits.
+2. Butterfly II, for ``n < L/4``, in the first half:
+   ``v[n] = u[n] + u[n + L/4]`` and ``v[n + L/4] = u[n] - u[n + L/4]``.
+   In the second half the last quarter is first multiplied by ``-j``
+   (``-j·(r + ji) = i - jr``, exact):
+   ``v[L/2 + n] = u[L/2 + n] + (-j)·u[3L/4 + n]`` and
+   ``v[3L/4 + n] = u[L/2 + n] - (-j)·u[3L/4 + n]``. Exact, ``w + 2`` bits.
+3. Scaling by one bit, rounded half up: ``(v + 1) >> 1``, ``w + 1`` bits.
+   The sums and differences lie in ``[-2^(w+1), 2^(w+1) - 2]``, so the result
+   lies in ``[-2^w, 2^w - 1]`` and cannot overflow.
+4. Twiddle, after pairs 1 and 2 only. Element ``n`` (0 to ``L/4 - 1``) of
+   quarter ``q`` is multiplied by ``W64^(t)`` with ``t = n · r(q) · 64/L`` and
+   ``r(0..3) = 0, 2, 1, 3``. The product is rounded half up by 14 bits and
+   saturated to ``w + 1`` bits, the width of its input. Saturation is
+   reachable, because a rotation can raise one component by up to √2.
+
+The twiddle ``W64^(t) = wr + j·wi`` has ``wr = floor(16384 · cos(2πt/64) + 0.5)``
+and ``wi = floor(-16384 · sin(2πt/64) + 0.5)``, 16-bit signed, written by
+``model/generate_roms.py`` to ``rtl/fft_twiddle_rom.v``. The complex product is
+``(a + jb)(wr + j·wi) = (a·wr - b·wi) + j(a·wi + b·wr)``, each part formed
+exactly and then rounded. ``W64^0 = 16384`` passes a value through unchanged.
+
+The widths are 16 bits in, 17 after pair 1 and its twiddle, 18 after pair 2
+and its twiddle, and 19 bits out. Output position ``p`` carries bin
+``k = bitreverse6(p)``, so bins leave in bit-reversed order, each with its
+natural index.
+
+Draining delay lines
+--------------------
+
+The FFT is a single-path delay feedback pipeline with butterfly delays of 32,
+16, 8, 4, 2 and 1. Its input has gaps (92.5% load, or none at the end of a
+stream), and a window's result must leave within the latency bound. Each
+delay line is therefore a FIFO of its delay's depth that empties its stored
+differences at one word a cycle whether or not input arrives. A butterfly
+reads its FIFO and its input together only in the second half of its period,
+and by then the first half's differences have left, so the depth suffices.
+Each stage passes a valid flag with its words, and the order of words is that
+of a stalled single-path delay feedback pipeline.
+
+Pipeline
+--------
+
+The FFT's last output leaves 63 + 14 cycles after its last input, where 63 is
+the sum of the delays and 14 the registers along the path.
+
+===========================  =======
+Step                         Cycles
+===========================  =======
+Input register               1
+Pair 1, butterfly I          1
+Pair 1, butterfly II, scale  1
+Twiddle 1                    3
+Pair 2, butterfly I          1
+Pair 2, butterfly II, scale  1
+Twiddle 2                    3
+Pair 3, butterfly I          1
+Pair 3, butterfly II, scale  1
+Output register, bin index   1
+Total                        14
+===========================  =======
+
+Detection
+=========
+
+Bin power
+---------
+
+``bin_power`` computes ``P = (I² + Q² + 32) >> 6`` from the 19-bit bin, in
+three cycles. ``I² + Q²`` is at most ``2^37``, so ``P`` is at most ``2^31`` and
+fits 32 bits without saturation.
+
+Subband energy
+--------------
+
+``subband_energy`` maps each bin's natural index through the active map to
+subband 0 to 3 or to none, and adds ``P`` to that subband's 36-bit accumulator,
+saturating at ``2^36 - 1``. The select, add, saturate and clear close in one
+cycle and are neither split nor retimed. The accumulator registers are named
+``energy_accumulator`` and keep that name through synthesis.
+
+On the first bin of every window all four accumulators take zero as their
+feedback operand, whether or not that bin is mapped. On the window's last bin
+(tagged) the four totals, the window's flags and a saturation flag (any
+accumulator saturated in the window) pass to channel access. An accumulator
+counts as saturated when the exact sum of an add exceeds ``2^36 - 1``.
+
+The map, thresholds and access parameters are written into shadow registers
+and take effect by a commit (``COMMIT``). A commit takes effect at the first
+window that begins after the commit write reaches the core. That window uses
+the new map, thresholds and parameters from its first bin to its status beat,
+and every later window too. A window in progress is never changed. A commit
+written while another is pending merges with it, and the load takes the
+shadow contents of that moment.
+
+Channel access
+==============
+
+Clear-channel assessment
+------------------------
+
+At each window end, subband ``s`` is busy when the window is flagged or when
+``energy[35:4] ≥ THRESHOLD_s``. The reset value of every threshold is 0, so an
+unconfigured block reads every subband busy.
+
+State machines
+--------------
+
+Each subband has a Cat-4 state machine that advances only at window ends.
+Window ends, not time slots, are the unit of defer and backoff.
+
+=========  =====  ==========================================================
+State      Code   Meaning
+=========  =====  ==========================================================
+OFF        0      access not requested (reset state)
+DEFER      1      counting consecutive idle windows
+BACKOFF    2      counting down the backoff counter ``N`` on idle windows
+GRANTED    3      access granted, the subband may transmit
+=========  =====  ==========================================================
+
+The access parameters are ``cw_min`` and ``cw_max`` (exponents ``e``, the
+contention window being ``2^min(e,10) - 1``), ``defer_windows`` ``d`` (a value
+of 0 acts as 1) and ``mcot_windows`` (0 means no limit). Each subband keeps its
+contention window ``CW``, backoff counter ``N`` (10 bits), defer count and
+occupancy count.
+
+At each window end, each subband applies the first rule that matches.
+
+1. A pending ``disable`` sets ``OFF`` and ``CW = 2^cw_min - 1``.
+2. In ``OFF``, a pending ``enable`` sets ``DEFER`` with defer count 0 and
+   draws ``N``. This window's assessment is not used.
+3. In ``GRANTED``, a pending ``release_success`` sets ``CW = 2^cw_min - 1``,
+   and a pending ``release_failure`` sets ``CW = min(2·CW + 1, 2^cw_max - 1)``.
+   Either, or an occupancy count reaching ``mcot_windows`` (after it is
+   incremented at this window end), leaves ``GRANTED`` for ``DEFER`` with
+   defer count 0 and a new draw of ``N`` from the updated ``CW``. Otherwise
+   the occupancy count is incremented and the state is held. The assessment
+   is ignored in ``GRANTED``.
+4. In ``DEFER``, a busy window clears the defer count. An idle one increments
+   it, and once it reaches ``d`` the machine enters ``GRANTED`` if ``N = 0``
+   and ``BACKOFF`` otherwise.
+5. In ``BACKOFF``, a busy window returns to ``DEFER`` with defer count 0 and
+   ``N`` held. An idle one decrements ``N``, and the machine enters
+   ``GRANTED`` when ``N`` reaches 0.
+
+Entering ``GRANTED`` clears the occupancy count. The defer count stops at
+15 and the occupancy count at 255. If both releases are pending,
+``release_success`` wins. ``CW`` resets to ``2^cw_min - 1`` of the reset
+parameters (15), and ``enable`` leaves it unchanged. Commands are pulses written
+to ``ACCESS_COMMAND`` and held pending until the next window end, where they
+are cleared whether or not they applied. A pending ``disable`` discards a
+pending ``enable``.
+
+Granted is the outcome that gates transmission. It is set only when backoff
+ends, held through the occupancy whatever the assessments say, and cleared by
+a release command, by the occupancy limit or by ``disable``.
+
+Backoff draw
+------------
+
+Each subband has a 16-bit Galois LFSR, stepped as
+``lfsr = (lfsr >> 1) ^ (lfsr[0] ? 16'hB400 : 0)``. A draw is
+``N = lfsr[9:0] & CW``, from the value before this window end's step. Every
+LFSR steps once at every window end. A seed written to ``LFSR_SEED`` is then
+loaded, at the first window end after the write, in place of the step: subband
+``s`` loads ``seed ^ (s · 16'h1111)``, and a zero result loads as ``16'h0001``.
+The reset value is the load of seed ``16'hACE1``.
+
+Status output
+=============
+
+``status_output`` emits one beat per window on ``status_valid`` and
+``status_data``. The port is valid-only and cannot be held off. The fields of
+the beat follow.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+3:0        ``busy``, the assessment of each subband for this window
+7:4        ``granted``, after this window's update
+15:8       ``state``, two bits per subband, subband 0 in bits 9:8
+16         ``flagged``, the window is not clean (section 3.2)
+17         ``framing``, a framing error occurred in this window
+18         ``saturated``, an accumulator saturated in this window
+23:19      ``sequence``, window count modulo 32, 0 for the first after reset
+63:24      ``backoff``, ``N`` of each subband, 10 bits each, subband 0 in 33:24
+=========  ===================================================================
+
+The same window's four totals are latched into ``ENERGY`` registers in the
+cycle of the beat.
+
+Transmit mask
+=============
+
+Stream and alignment
+--------------------
+
+``tx_mask`` takes the stream to the IFFT, one subcarrier per beat, I in
+``txin_tdata[15:0]`` and Q in ``txin_tdata[31:16]``. A symbol has 2,604
+subcarriers (217 PRBs of 12), and ``txin_tlast`` marks the last. Subcarrier
+``i`` belongs to PRB ``i / 12``. ``txout`` carries the scaled beat with
+``txout_tlast`` copied.
+
+After a core reset the stream is unaligned and every gain is forced to zero.
+The first ``txin_tlast`` aligns it, and counting starts at the next beat, which
+is a symbol boundary. While aligned, every ``txin_tlast`` at subcarrier 2,603
+ends a symbol, and the next beat is a symbol boundary.
+
+A ``txin_tlast`` before subcarrier 2,603, or none at 2,603, sets
+``STATUS.tx_framing`` and forces zero gain from that beat. An early
+``txin_tlast`` is not trusted as a boundary, so the stream becomes unaligned
+and stays at zero gain up to and including the next ``txin_tlast``, which
+aligns it again. A missing one leaves zero gain on every beat up to and
+including the next ``txin_tlast``, which aligns the stream. While the count
+runs past 2,603 the PRB index holds at 216.
+
+Gains
+-----
+
+The active page holds one 32-bit entry per PRB.
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+11:0       ``gain_clear``, unsigned, 2048 = 1.0
+23:12      ``gain_edge``, unsigned, 2048 = 1.0
+25:24      ``own``, the PRB's subband
+27:26      ``neighbour``, the subband next to the PRB's guard band
+31:28      reserved, ignored
+=========  ==============================================================
+
+At the first subcarrier of each symbol the four granted bits are latched. The
+gain of a PRB is 0 if its own subband is not granted, ``gain_edge`` if its own
+is granted and its neighbour is not, and ``gain_clear`` otherwise (a PRB with
+``neighbour = own`` never takes ``gain_edge``). The output is
+``sat16((v · gain + 1024) >> 11)`` for I and Q alike. Gains are forced to zero
+from a core reset until the first page swap, and while the stream is unaligned
+or after a TX framing error as above.
+
+Pages and swaps
+---------------
+
+Pages A and B each sit in one ``fakeram7_256x32`` macro, at the PRB index.
+One is active and the other is the shadow page, which the register port alone
+reaches. A write to ``SWAP`` sets a pending swap, which takes effect at the
+next symbol boundary (the first subcarrier of a symbol). Page entries are
+undefined after power-up.
+
+The active page is read once per PRB, at its first subcarrier. The read data
+is captured in the cycle it is valid, whether or not the pipeline is stalled,
+and held until its PRB reaches the multiplier.
+
+Backpressure
+------------
+
+``txout_tready`` may be low in any cycle. It drives only the load enable of
+the output registers. A two-entry output buffer lets the rest of the TX
+pipeline stall on a registered signal, so no beat is lost or repeated.
+
+Register port
+=============
+
+``reg_port`` in ``clk_reg`` captures a request and passes it to ``reg_bridge``
+in ``clk_core`` by a four-phase level handshake. The request level and the
+returned acknowledge each cross through a two-flop synchronizer. Address,
+write data and read data are held stable by the handshake. A new request
+starts only once the returned acknowledge is low. The register map and the
+port protocol are given in the interface datasheet.
+
+Latency
+=======
+
+Window latency counts from the cycle in which a window's last sample is
+accepted at the port to the cycle in which ``status_valid`` carries its beat.
+The bound is 96 cycles. The units' shares follow.
+
+=====================  ======  =======================================================
+Unit                   Cycles  Work
+=====================  ======  =======================================================
+sense_input            1       skid buffer, alignment, counters, window tag
+pfb_fir                7       state read, coefficients, multipliers, adder tree, rounding
+fft64                  77      63 cycles of delay-line drain and 14 registers
+bin_power              3       squares and rounding
+subband_energy         1       map, accumulate, saturate
+channel_access         2       threshold compare, state update
+status_output          1       status beat register
+Total                  92
+=====================  ======  =======================================================
+
+The 4 cycles of margin are kept for the final layout. No unit may add a
+stage without taking it from another.

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# kinneret_lbt.limits.toml    Kinneret-LBT sign-off limits
+# ----------------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                      # twice the 50,000-cell estimate
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64  = 3.5
+macro_mw.fakeram7_256x32 = 2.0
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "clk_reg"
+modes          = ["func"]
+period_ns      = 4.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "sense_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = "txin_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "txout_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Throughput and latency, from the workload run
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_sense_samples"
+min    = 8192
+
+[[goal]]
+figure = "bench_sense_rate_permille"
+min    = 1000
+
+[[goal]]
+figure = "bench_sense_stall_cycles"
+max    = 0
+
+[[goal]]
+figure = "bench_window_latency_cycles"
+max    = 96
