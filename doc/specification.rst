@@ -32,7 +32,7 @@ Symbol                         512 samples (8 antenna blocks of 64)
 Filter                         64 branches, ``TAPS`` taps, 12-bit coefficients
 FFT                            64 points, 16-bit input, 19-bit output
 Energy accumulators            4, 36 bits, saturating
-Window latency                 at most 96 cycles (92 by design)
+Window latency                 at most 96 cycles (93 by design)
 TX stream                      16-bit I and Q, 217 PRBs of 12 subcarriers
 Memories                       6 × ``fakeram_256x64``, 2 × ``fakeram7_256x32``
 =============================  ==========================================
@@ -527,6 +527,13 @@ write data and read data are held stable by the handshake. A new request
 starts only once the returned acknowledge is low. The register map and the
 port protocol are given in the interface datasheet.
 
+The acknowledge synchronizer in ``clk_reg`` is also cleared by
+``rst_core_n``. A core reset that lands while an acknowledge is crossing
+would otherwise let that acknowledge reach ``reg_ack`` during the reset, with
+read data that the reset has already cleared. The raw reset reaches only that
+synchronizer, whose input is low once the core is in reset, so its release
+needs no synchronizer of its own.
+
 Latency
 =======
 
@@ -537,15 +544,15 @@ The bound is 96 cycles. The units' shares follow.
 =====================  ======  =======================================================
 Unit                   Cycles  Work
 =====================  ======  =======================================================
-sense_input            1       skid buffer, alignment, counters, window tag
+sense_input            2       port register, skid buffer, alignment, counters, window tag
 pfb_fir                7       state read, coefficients, multipliers, adder tree, rounding
 fft64                  77      63 cycles of delay-line drain and 14 registers
 bin_power              3       squares and rounding
 subband_energy         1       map, accumulate, saturate
 channel_access         2       threshold compare, state update
 status_output          1       status beat register
-Total                  92
+Total                  93
 =====================  ======  =======================================================
 
-The 4 cycles of margin are kept for the final layout. No unit may add a
+The 3 cycles of margin are kept for the final layout. No unit may add a
 stage without taking it from another.
