@@ -46,14 +46,16 @@ localparam [ADDRESS_BITS-1:0] LAST_ADDRESS = DELAY - 1;
 
 reg  [POSITION_BITS-1:0]  position;
 reg                       draining;
-reg  [ADDRESS_BITS-1:0]   drain_address;
+reg  [ADDRESS_BITS-1:0]   read_address;
 reg  [2:0]                held_tag;
 
 wire [ADDRESS_BITS-1:0]   write_address = position[ADDRESS_BITS-1:0] & LAST_ADDRESS;
 wire                      second_half   = position[DELAY_LOG];
 wire                      block_end     = in_valid & second_half & (write_address == LAST_ADDRESS);
-wire                      drain_last    = draining & (drain_address == LAST_ADDRESS);
-wire [ADDRESS_BITS-1:0]   read_address  = draining ? drain_address : write_address;
+wire                      drain_last    = draining & (read_address == LAST_ADDRESS);
+wire                      consume       = draining | (in_valid & second_half);
+wire [ADDRESS_BITS-1:0]   following     = (read_address + 1'b1) & LAST_ADDRESS;
+wire [ADDRESS_BITS-1:0]   next_address  = consume ? following : read_address;
 
 always @(posedge clock) begin
     if (!reset_n) begin
@@ -75,13 +77,12 @@ always @(posedge clock) begin
     end
 end
 
+// Second-half reads and drains both take the words in address order
 always @(posedge clock) begin
     if (!reset_n) begin
-        drain_address <= {ADDRESS_BITS{1'b0}};
-    end else if (drain_last) begin
-        drain_address <= {ADDRESS_BITS{1'b0}};
-    end else if (draining) begin
-        drain_address <= drain_address + 1'b1;
+        read_address <= {ADDRESS_BITS{1'b0}};
+    end else begin
+        read_address <= next_address;
     end
 end
 
@@ -97,21 +98,45 @@ end
 // Delay line
 // ----------------------------------------------------------------------------
 
-reg  [2*SUM_WIDTH-1:0]            storage [0:DELAY-1];
+reg  [2*SUM_WIDTH-1:0]            head;
+wire [2*SUM_WIDTH*DELAY-1:0]      storage;
 
-wire [2*SUM_WIDTH-1:0]            head      = storage[read_address];
 wire signed [SUM_WIDTH-1:0]       head_real = head[2*SUM_WIDTH-1:SUM_WIDTH];
 wire signed [SUM_WIDTH-1:0]       head_imag = head[SUM_WIDTH-1:0];
 
 wire [2*SUM_WIDTH-1:0]            first_word;
 wire [2*SUM_WIDTH-1:0]            difference_word;
+wire [2*SUM_WIDTH-1:0]            write_word = second_half ? difference_word : first_word;
+wire                              bypass     = in_valid & (write_address == next_address);
+wire [2*SUM_WIDTH-1:0]            next_word  = storage[next_address*2*SUM_WIDTH +: 2*SUM_WIDTH];
 wire [OUTPUT_WIDTH-1:0]           sum_real;
 wire [OUTPUT_WIDTH-1:0]           sum_imag;
 
-always @(posedge clock) begin
-    if (in_valid) begin
-        storage[write_address] <= second_half ? difference_word : first_word;
+// Entries are plain registers, so synthesis cannot fold the head register
+// into a memory read port and put the read multiplexer back before the adders
+genvar entry;
+
+generate
+    for (entry = 0; entry < DELAY; entry = entry + 1) begin : line
+
+        reg  [2*SUM_WIDTH-1:0]    word;
+
+        always @(posedge clock) begin
+            if (in_valid && write_address == entry) begin
+                word <= write_word;
+            end
+        end
+
+        assign storage[entry*2*SUM_WIDTH +: 2*SUM_WIDTH] = word;
+
     end
+endgenerate
+
+// The head register holds the word at the next read address, so the read
+// multiplexer sits before a register and not in front of the adders. A word
+// written in the same cycle is taken from the write port.
+always @(posedge clock) begin
+    head <= bypass ? write_word : next_word;
 end
 
 // ----------------------------------------------------------------------------
