@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import contextlib
 import os
 import pathlib
 import sys
@@ -131,6 +132,58 @@ def choose_thresholds(taps, window_symbols, seed, amplitude=160.0):
 
 
 # ----------------------------------------------------------------------------
+# Faulty model variants
+# ----------------------------------------------------------------------------
+
+@contextlib.contextmanager
+def model_replaced(name, replacement):
+    original = getattr(model, name)
+    setattr(model, name, replacement)
+    try:
+        yield
+    finally:
+        setattr(model, name, original)
+
+
+def clamped_failure(clamped_subband):
+    """Subband model in which one subband's failure release sets CW to its maximum."""
+
+    class ClampedFailureSubband(model.Subband):
+        def __init__(self, index):
+            super().__init__(index)
+            self.clamped = index == clamped_subband
+
+        def window_end(self, busy, command, configuration):
+            enable, disable, success, failure = command
+            if self.clamped and self.state == model.STATE_GRANTED and failure and not (disable or success):
+                self.contention_window = model.contention_limit(configuration.cw_max)
+            super().window_end(busy, command, configuration)
+
+    return ClampedFailureSubband
+
+
+class TwiddleDirections:
+    """Counts twiddle saturations by component and sign."""
+
+    def __init__(self):
+        self.counts = {"real high": 0, "real low": 0, "imag high": 0, "imag low": 0}
+        self.original = model.twiddle_multiply
+
+    def __call__(self, value, exponent, width, statistics):
+        wr, wi = model.twiddle(exponent)
+        a, b = value
+        high = (1 << (width - 1)) - 1
+        low = -(1 << (width - 1))
+        for part, product in (("real", a * wr - b * wi), ("imag", a * wi + b * wr)):
+            rounded = model.round_shift(product, 14)
+            if rounded > high:
+                self.counts[part + " high"] += 1
+            elif rounded < low:
+                self.counts[part + " low"] += 1
+        return self.original(value, exponent, width, statistics)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -181,14 +234,18 @@ def case_saturation(taps):
             power += output * output
         patterns.append(candidates[int(numpy.argmax(power))].tolist())
 
-    # Antenna 0 alternates sign every 16 branches, so that the first twiddle sees full scale
+    # Antennas 0 and 7 alternate sign every 16 branches, so that the first
+    # twiddle sees full scale. Antenna 7 is also negated, so that each part of
+    # the twiddle product saturates in both directions.
     stream = SensingStream(seed=202)
     for m in range(symbols):
         samples = []
         for antenna in range(8):
             for branch in range(64):
                 value = patterns[branch][m]
-                if antenna == 0 and (branch // 16) % 2:
+                if antenna in (0, 7) and (branch // 16) % 2:
+                    value = -1 - value
+                if antenna == 7:
                     value = -1 - value
                 samples.append((value, value))
         stream.add_symbol(samples, window_end=m == symbols - 1)
@@ -198,9 +255,14 @@ def case_saturation(taps):
         (0, model.ADDRESS_COMMIT, 1),
         (0, model.ADDRESS_ACCESS_COMMAND, command(enable=0xF))]
     statistics = {}
-    results = model.run_sensing(case.beats, case.writes, taps, statistics)
+    directions = TwiddleDirections()
+    with model_replaced("twiddle_multiply", directions):
+        results = model.run_sensing(case.beats, case.writes, taps, statistics)
     if not (statistics["fir_saturations"] and statistics["twiddle_saturations"] and results[-1].saturated):
         raise SystemExit(f"saturation: not every saturation occurs ({statistics})")
+    if not all(directions.counts.values()):
+        raise SystemExit(f"saturation: twiddle saturation not in every direction ({directions.counts})")
+    case.notes.append("twiddle saturations " + ", ".join(f"{name} {count}" for name, count in directions.counts.items()))
     return case
 
 
@@ -236,6 +298,13 @@ def case_framing(taps):
     # Both markers at count 100, then a first window after the realignment
     stream.add_symbol(stream.symbol_samples(tones)[:100])
     stream.beats.append([0, 0, 1, 1])
+    stream.add_window(2, tones)
+
+    # Misplaced tuser at count 511 and tlast at count 510, one zero each. A
+    # beat that follows at once meets a skid buffer holding one entry.
+    stream.add_symbol(stream.symbol_samples(tones)[:511])
+    stream.add_symbol(stream.symbol_samples(tones)[:511])
+    stream.beats[-1][3] = 1
     stream.add_window(2, tones)
 
     setup = map_writes(0, CARRIER_MAP) + [(0, model.ADDRESS_COMMIT, 1)]
@@ -299,20 +368,26 @@ def case_access(taps):
             (0, model.ADDRESS_LFSR_SEED, first_seed),
             (first_clean - 1, model.ADDRESS_ACCESS_COMMAND, command(enable=0xF)),
             (first_clean + 3, model.ADDRESS_ACCESS_COMMAND, command(success=0x1)),
-            (first_clean + 3, model.ADDRESS_ACCESS_COMMAND, command(failure=0x2)),
+            (first_clean + 3, model.ADDRESS_ACCESS_COMMAND, command(failure=0xE)),
             (first_clean + 6, model.ADDRESS_LFSR_SEED, second_seed),
             (first_clean + 8, model.ADDRESS_ACCESS_COMMAND, command(failure=0x2)),
-            (first_clean + 11, model.ADDRESS_ACCESS_COMMAND, command(disable=0x4))]
+            (first_clean + 9, model.ADDRESS_ACCESS_CONFIG,
+             access_config(cw_min=11, cw_max=15, defer_windows=1, mcot_windows=3)),
+            (first_clean + 9, model.ADDRESS_COMMIT, 1),
+            (first_clean + 10, model.ADDRESS_ACCESS_COMMAND, command(failure=0x1)),
+            (first_clean + 11, model.ADDRESS_ACCESS_COMMAND, command(disable=0x4)),
+            (first_clean + 11, model.ADDRESS_LFSR_SEED, 0x0000),
+            (first_clean + 12, model.ADDRESS_ACCESS_COMMAND, command(enable=0x4))]
 
     # Seeds are searched so that every command shows in the status beats
     for attempt in range(4096):
         first_seed = (0x1D2B + 0x9E37 * attempt) & 0xFFFF
         second_seed = (0x6C8F + 0x7F4A * attempt) & 0xFFFF
         writes = schedule(first_seed, second_seed)
-        problems = access_problems(stream.beats, writes, taps, first_clean)
-        if not problems:
+        if not access_problems(stream.beats, writes, taps, first_clean, stop_early=True):
             break
     else:
+        problems = access_problems(stream.beats, writes, taps, first_clean)
         raise SystemExit(f"access: no seed pair shows every command ({problems})")
     case = Case("access")
     case.beats = stream.beats
@@ -321,27 +396,34 @@ def case_access(taps):
     return case
 
 
-def access_problems(beats, writes, taps, first_clean):
+def access_problems(beats, writes, taps, first_clean, stop_early=False):
     results = model.run_sensing(beats, writes, taps)
     packed = [r.pack() for r in results]
     problems = []
-    for position, write in enumerate(writes):
-        if write[1] in (model.ADDRESS_ACCESS_COMMAND, model.ADDRESS_LFSR_SEED) and write[0] > 0:
-            others = writes[:position] + writes[position + 1:]
-            if [r.pack() for r in model.run_sensing(beats, others, taps)] == packed:
-                problems.append(f"write {position} has no effect")
-    doubled = [(i, a, command(success=d >> 12) if a == model.ADDRESS_ACCESS_COMMAND and d >> 12 else d)
-               for i, a, d in writes]
-    if [r.pack() for r in model.run_sensing(beats, doubled, taps)] == packed:
-        problems.append("doubling of the contention window does not show")
-    unlimited = [(i, a, d & ~0xFF000 if a == model.ADDRESS_ACCESS_CONFIG else d) for i, a, d in writes]
-    if [r.pack() for r in model.run_sensing(beats, unlimited, taps)] == packed:
-        problems.append("occupancy limit does not show")
     granted = 0
     for r in results:
         granted |= r.granted
     if granted & 0x7 != 0x7:
         problems.append("not every subband is granted")
+
+    # Variants that must change the status beats, the rarest first
+    variants = [(f"a failure release of subband {subband} below the maximum window does not show",
+                 writes, "Subband", clamped_failure(subband)) for subband in range(4)]
+    for position, write in enumerate(writes):
+        if write[1] in (model.ADDRESS_ACCESS_COMMAND, model.ADDRESS_LFSR_SEED) and write[0] > 0:
+            variants.append((f"write {position} has no effect", writes[:position] + writes[position + 1:], None, None))
+    doubled = [(i, a, command(success=d >> 12) if a == model.ADDRESS_ACCESS_COMMAND and d >> 12 else d)
+               for i, a, d in writes]
+    variants.append(("doubling of the contention window does not show", doubled, None, None))
+    unlimited = [(i, a, d & ~0xFF000 if a == model.ADDRESS_ACCESS_CONFIG else d) for i, a, d in writes]
+    variants.append(("occupancy limit does not show", unlimited, None, None))
+
+    for problem, variant_writes, name, replacement in variants:
+        if stop_early and problems:
+            break
+        with model_replaced(name, replacement) if name else contextlib.nullcontext():
+            if [r.pack() for r in model.run_sensing(beats, variant_writes, taps)] == packed:
+                problems.append(problem)
     return problems
 
 

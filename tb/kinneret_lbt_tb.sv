@@ -1587,6 +1587,26 @@ task automatic test_txframing();
     wait_tx_drained("early tlast");
     register_expect(ADDRESS_STATUS, 32'h0000_0002, 32'h2, "STATUS.tx_framing after an early tlast");
     $display("txframing: early tlast zeroes the beats up to the next tlast, %0d beats in all", tx_out_count);
+
+    // Clear against a new error. The early tlast is sent once the clearing
+    // write has been acknowledged, so the write was performed before the
+    // error and the bit must stay set.
+    for (int delay = 0; delay < 6; delay++) begin
+        int ticket;
+        ticket = register_push(1'b1, ADDRESS_STATUS, 32'h0000_0002);
+        while (reg_ack)
+            @(posedge clk_core);
+        while (!reg_ack)
+            @(posedge clk_core);
+        repeat (delay) @(posedge clk_core);
+        append_tx_symbol(1);
+        append_tx_symbol(1);
+        start_tx(tx_pointer, tx_length);
+        register_wait(ticket);
+        wait_tx_drained("error after a clear");
+        register_expect(ADDRESS_STATUS, 32'h0000_0002, 32'h2, "STATUS.tx_framing after an error that follows its clear");
+    end
+    $display("txframing: an error after the acknowledge of a clear leaves STATUS.tx_framing set");
 endtask
 
 task automatic test_reset_core();
@@ -1659,6 +1679,8 @@ task automatic test_reset_core();
     register_expect(ADDRESS_THRESHOLD, 32'hFFFF_FFFF, 32'h0, "THRESHOLD0 after core reset");
     for (int subband = 0; subband < 4; subband++)
         register_expect(ADDRESS_STATE + 12'(subband), 32'h0000_0003, 32'h0, "ACCESS_STATE after core reset");
+    for (int word = 0; word < 8; word++)
+        register_expect(ADDRESS_ENERGY + 12'(word), 32'hFFFF_FFFF, 32'h0, "ENERGY after core reset");
     $display("core reset 1: ready and transfers in the first cycle after release, waiting read served");
 
     // Rest of the interrupted symbol
