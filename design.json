@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/settings.mk",
     "sdc": [
-      "constraints/kinneret_lbt_func.sdc",
-      "constraints/kinneret_lbt_shift.sdc"
+      "constraints/kinneret_lbt_func.sdc"
     ]
   },
   "goal": {

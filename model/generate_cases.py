@@ -363,21 +363,38 @@ def case_access(taps):
     base = setup[:9] + threshold_writes(0, thresholds) + setup[9:] + [
         (0, model.ADDRESS_ACCESS_COMMAND, command(disable=0xF))]
 
+    # A release acts only on a granted subband, so each release is issued at
+    # the first window end, from its nominal one, that finds it granted
+    def granted_at(writes, nominal, subband):
+        results = model.run_sensing(stream.beats, sorted(writes, key=lambda write: write[0]), taps)
+        for index in range(max(nominal, 1), windows):
+            if (results[index - 1].status >> (8 + 2 * subband)) & 3 == model.STATE_GRANTED:
+                return index
+        return nominal
+
+    def release(writes, nominal, subband, kind):
+        index = granted_at(writes, nominal, subband)
+        return writes + [(index, model.ADDRESS_ACCESS_COMMAND, command(**{kind: 1 << subband}))]
+
     def schedule(first_seed, second_seed):
-        return base + [
+        writes = base + [
             (0, model.ADDRESS_LFSR_SEED, first_seed),
-            (first_clean - 1, model.ADDRESS_ACCESS_COMMAND, command(enable=0xF)),
-            (first_clean + 3, model.ADDRESS_ACCESS_COMMAND, command(success=0x1)),
-            (first_clean + 3, model.ADDRESS_ACCESS_COMMAND, command(failure=0xE)),
-            (first_clean + 6, model.ADDRESS_LFSR_SEED, second_seed),
-            (first_clean + 8, model.ADDRESS_ACCESS_COMMAND, command(failure=0x2)),
+            (first_clean - 1, model.ADDRESS_ACCESS_COMMAND, command(enable=0xF))]
+        writes = release(writes, first_clean + 3, 0, "success")
+        for subband in (1, 2, 3):
+            writes = release(writes, first_clean + 3, subband, "failure")
+        writes = writes + [(first_clean + 6, model.ADDRESS_LFSR_SEED, second_seed)]
+        writes = release(writes, first_clean + 8, 1, "failure")
+        writes = writes + [
             (first_clean + 9, model.ADDRESS_ACCESS_CONFIG,
              access_config(cw_min=11, cw_max=15, defer_windows=1, mcot_windows=3)),
-            (first_clean + 9, model.ADDRESS_COMMIT, 1),
-            (first_clean + 10, model.ADDRESS_ACCESS_COMMAND, command(failure=0x1)),
+            (first_clean + 9, model.ADDRESS_COMMIT, 1)]
+        writes = release(writes, first_clean + 10, 0, "failure")
+        writes = writes + [
             (first_clean + 11, model.ADDRESS_ACCESS_COMMAND, command(disable=0x4)),
             (first_clean + 11, model.ADDRESS_LFSR_SEED, 0x0000),
             (first_clean + 12, model.ADDRESS_ACCESS_COMMAND, command(enable=0x4))]
+        return sorted(writes, key=lambda write: write[0])
 
     # Seeds are searched so that every command shows in the status beats
     for attempt in range(4096):

@@ -40,6 +40,7 @@ localparam [63:0] LFSR_RESET   = {16'hACE1 ^ 16'h3333, 16'hACE1 ^ 16'h2222, 16'h
 localparam [15:0] LFSR_TAPS    = 16'hB400;
 localparam [9:0]  WINDOW_RESET = 10'd15;
 
+integer k;
 integer s;
 
 // ----------------------------------------------------------------------------
@@ -49,8 +50,8 @@ integer s;
 reg  [3:0]  busy_next;
 
 always @* begin
-    for (s = 0; s < 4; s = s + 1) begin
-        busy_next[s] = window_flagged | (window_energy[36 * s + 4 +: 32] >= window_threshold[32 * s +: 32]);
+    for (k = 0; k < 4; k = k + 1) begin
+        busy_next[k] = window_flagged | (window_energy[36 * k + 4 +: 32] >= window_threshold[32 * k +: 32]);
     end
 end
 

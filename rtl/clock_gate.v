@@ -9,7 +9,7 @@ module clock_gate (
     output  gated_clock
 );
 
-ICGx1_ASAP7_75t_R u_cell (
+ICGx1_ASAP7_75t_L u_cell (
     .CLK   (clock),
     .ENA   (enable),
     .SE    (test_enable),

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module kinneret_lbt #(
-    parameter TAPS = 8
+    parameter TAPS = 6
 ) (
     input           clk_core,
     input           rst_core_n,
