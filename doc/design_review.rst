@@ -134,7 +134,7 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - Gains are zero until the first ``txin_tlast``, counting restarts
        after every ``txin_tlast``, and an early or missing one sets
        ``STATUS.tx_framing`` and forces zero gain up to the next.
-     - ``test=reset_core``, ``test=swap``
+     - ``test=txframing``, ``test=reset_core``
    * - R14
      - A map change in mid-window splits a busy signal's energy between two
        subbands, so both read idle, and a window can end with a partly
@@ -161,7 +161,7 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - medium
      - A page access always goes to the macro that is not active in its own
        cycle. The interface datasheet gives the order.
-     - ``test=swap``
+     - ``test=swap``, a sweep of 16 page writes across a swapping boundary
    * - R17
      - A zero LFSR seed locks the backoff draw at zero forever.
      - low

@@ -556,3 +556,135 @@ Total                  93
 
 The 3 cycles of margin are kept for the final layout. No unit may add a
 stage without taking it from another.
+
+Memories and their schedule
+===========================
+
+The eight macros are the kit's, with typical-only timing views. Timing
+figures that rest on them are estimates.
+
+=================  =====  =============================================  ====================
+Macro              Count  Use                                            Address
+=================  =====  =============================================  ====================
+fakeram_256x64     6      filter state, banks E0 to E2 and O0 to O2      {antenna, branch[5:1]}
+fakeram7_256x32    2      TX mask pages A and B, 217 entries each        PRB index
+=================  =====  =============================================  ====================
+
+A state bank is read on every sample of its branch parity, so at full rate
+each bank sees a read every other cycle and a write-back in the cycle between.
+A page macro is read once per PRB (one cycle in twelve) while active, and
+written or read from the register port only while it is the shadow page.
+
+Size
+====
+
+``TAPS`` is set from the cell count of the full design. Each tap adds two
+10 × 12 multipliers, a coefficient column and adders, about 1,750 cells. The
+counts of the runs that set it follow.
+
+=====  ============  ============  ===============================================
+TAPS   Synthesized   Placed        Run
+=====  ============  ============  ===============================================
+8      62,897        64,646        runs 01 and 02
+6      59,396        60,799        run 03, the chosen value
+=====  ============  ============  ===============================================
+
+``TAPS = 6`` comes nearest to the 50,000 placed cells of the estimate, and
+the design is larger than the estimate at every ``TAPS``. The FFT
+(37,600 cells, of which about 9,000 in each twiddle multiplier) and the
+detection chain (10,700) are the main excess over the plan's 19,000 and
+5,000. The ``cells`` limit of 100,000 is not approached.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is the die, a rectangle of width 1.5 times its height, sized so
+that the synthesized cells and the macros fill 54% of the core. The core is
+inset by 1.08 µm on every side. At ``TAPS = 6`` the cells take 7,725 µm² and
+the macros 4,916 µm², which gives a die of 190.404 × 126.900 µm (24,162 µm²)
+and a starting utilization of 53.8%.
+
+Keep-out
+--------
+
+The thermal and process monitor's keep-out is a square of 6% of the die,
+centred at 60% of the width and 45% of the height. Its side of 38.1 µm and
+its centre are computed from the die by query, and its edges are rounded
+outward to the placement grid, to x 95.148 to 133.380 µm and y 37.935 to
+76.275 µm (6.07% of the die). It is a hard placement blockage and an M1 to M4
+routing obstruction. The rows, and with them the M1 and M2 rails, end at its
+edge. M5 to M7 signals and the M5 and higher straps may cross it.
+
+Macros and data flow
+--------------------
+
+The data flow runs west to east around the keep-out. The six state banks
+stand in three columns of an even bank above an odd one, on the west side.
+Column A (E0, O0) is mirrored so that its pins face east into a channel that
+it shares with column B (E1, O1), whose pins face west. Column C (E2, O2)
+stands back to back with column B and faces east into the filter's output
+channel. The channels are 18 µm wide or 10% of the die width, whichever is
+more, so that no row beside a macro is shorter than the 14 µm that keeps its
+taps, and each pin has room for its hold buffers.
+
+The two page macros stand upright against the north edge above the
+keep-out. Page A is mirrored with its pins east and page B keeps its pins
+west, so both face the channel that holds the page logic, and the TX datapath
+lies east of page B.
+
+Pins
+----
+
+Each interface sits on one edge, as the interface datasheet gives.
+
+==========================  ======  =============================================
+Interface                   Edge    Place
+==========================  ======  =============================================
+sense_*                     west    below the state banks
+reg_*, clk_reg, rst_reg_n   west    above the state banks
+status_*                    north   west of page A, above the detection logic
+txin_*                      north   east of page A
+txout_*                     east    65% to 97% of the height
+clk_core, rst_core_n, test  south   centre, scan ports to either side
+==========================  ======  =============================================
+
+Clocking
+========
+
+``clk_core`` reaches every core register and the eight SRAM clock pins
+through one tree, and ``clk_reg`` reaches ``reg_port`` through its own.
+Flip-flops and clock buffers are LVT. Port budgets count from each clock's
+mean arrival at its registers, so the constraints are read again once the
+tree is built. The placed-design timing in this datasheet uses ideal clocks
+with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
+the macros.
+
+Eighteen clock gates (``ICGx1``) gate wide register groups that load rarely,
+such as the shadow and active register copies and the TX datapath. Each
+passes the clock while ``scan_en`` or ``test_mode`` is high.
+
+Power grid
+==========
+
+The rails are on M1 and M2 along the rows. M5 straps (vertical, 5.4 µm
+pitch) and M6 straps (horizontal, 5.4 µm pitch) join them to a top grid of M8
+(horizontal) and M9 (vertical) straps of 1.6 µm at a 16.2 µm pitch. The M9
+straps are the block's supply pins. The state banks draw 21 mW of the block's
+estimated 55 mW, so their M4 supply pins are strapped on M5 at half the core
+pitch (2.7 µm). The page macros are strapped at the core pitch. M7 carries
+signals only, apart from the landing pads of the via stacks between M6 and
+M9. The static drop must stay within 3% of the supply on VDD and on VSS.
+
+Test
+====
+
+Scan has 12 chains, shifted at 100 MHz. Flip-flops become scan flip-flops
+(``SDFH``) after the floorplan, and the chains are stitched by location after
+global placement. Chain 11 holds the 129 flip-flops of ``clk_reg``, and
+chains 0 to 10 hold the 7,443 of ``clk_core`` at 676 or 677 each. The
+synchronizers, the reset synchronizers and the asynchronously cleared
+handshake flip-flops (14 in all) are not on chains. ASAP7's scan flip-flops
+have only an inverted output, so each chain inverts at every stage.

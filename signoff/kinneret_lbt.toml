@@ -46,6 +46,19 @@ stage  = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Scan ports in function mode
+# ----------------------------------------------------------------------------
+
+# The tester holds the scan ports still in function mode. They take the
+# sensing interface's budget, so that their paths stay timed.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+# ----------------------------------------------------------------------------
 # Port budgets in shift mode
 # ----------------------------------------------------------------------------
 

@@ -18,6 +18,8 @@ localparam int          SENSE_DEPTH         = 65536;
 localparam int          WRITE_DEPTH         = 4096;
 localparam int          WINDOW_DEPTH        = 1024;
 localparam int          TX_DEPTH            = 65536;
+localparam int          SWEEP_TRIALS        = 16;
+localparam int          BOUNDARY_SLACK      = 3;
 
 localparam bit [11:0]   ADDRESS_ID          = 12'h000;
 localparam bit [11:0]   ADDRESS_STATUS      = 12'h001;
@@ -377,6 +379,29 @@ always @(posedge clk_reg) begin
     core_reset_previous   = !rst_core_n;
 end
 
+// Core cycles in which reg_req and reg_ack were last seen to rise. Edges of
+// the two clocks can meet in one time step, so either may read one late.
+longint  request_rise_cycle;
+longint  ack_rise_cycle;
+bit      request_level_core;
+bit      ack_level_core;
+
+initial begin
+    request_rise_cycle = 0;
+    ack_rise_cycle     = 0;
+    request_level_core = 1'b0;
+    ack_level_core     = 1'b0;
+end
+
+always @(posedge clk_core) begin
+    if (reg_req && !request_level_core)
+        request_rise_cycle = core_cycle;
+    if (reg_ack && !ack_level_core)
+        ack_rise_cycle = core_cycle;
+    request_level_core = reg_req;
+    ack_level_core     = reg_ack;
+end
+
 function automatic int register_push(bit write, bit [11:0] address, bit [31:0] data);
     register_request_t request;
     request.write   = write;
@@ -667,6 +692,7 @@ bit [31:0]  tx_lfsr;
 longint     tx_in_count;
 longint     tx_out_count;
 longint     tx_nonzero_count;
+longint     tx_accept_cycle;
 int         tx_mirror_mismatches;
 bit         tx_check;
 bit [32:0]  tx_expected_queue [$];
@@ -682,6 +708,7 @@ initial begin
     tx_in_count          = 0;
     tx_out_count         = 0;
     tx_nonzero_count     = 0;
+    tx_accept_cycle      = 0;
     tx_mirror_mismatches = 0;
     tx_check             = 1'b1;
     txin_tvalid          = 1'b0;
@@ -727,8 +754,9 @@ endfunction
 always @(posedge clk_core) begin
     if (txin_tvalid && txin_tready) begin
         tx_accept(tx_pointer);
-        tx_pointer  = tx_pointer + 1;
-        tx_in_count = tx_in_count + 1;
+        tx_pointer      = tx_pointer + 1;
+        tx_in_count     = tx_in_count + 1;
+        tx_accept_cycle = core_cycle;
     end
 
     if (txin_tvalid && !txin_tready) begin
@@ -783,6 +811,14 @@ function automatic bit [15:0] tx_scale(bit [15:0] value, bit [11:0] gain);
     return product[15:0];
 endfunction
 
+function automatic bit [11:0] entry_gain(bit [31:0] entry, bit [3:0] granted);
+    if (!granted[entry[25:24]])
+        return 12'h000;
+    if (!granted[entry[27:26]])
+        return entry[23:12];
+    return entry[11:0];
+endfunction
+
 function automatic bit [32:0] tx_mirror(bit [32:0] beat);
     bit         tlast;
     bit [31:0]  entry;
@@ -803,12 +839,7 @@ function automatic bit [32:0] tx_mirror(bit [32:0] beat);
     if (prb > TX_PRBS - 1)
         prb = TX_PRBS - 1;
     entry = page_image[mirror_active_page][prb];
-    if (!mirror_granted[entry[25:24]])
-        gain = 12'h000;
-    else if (!mirror_granted[entry[27:26]])
-        gain = entry[23:12];
-    else
-        gain = entry[11:0];
+    gain  = entry_gain(entry, mirror_granted);
     if (mirror_tx_aligned && !mirror_tx_error && tlast != (mirror_tx_count == TX_SUBCARRIERS - 1)) begin
         mirror_tx_error = 1'b1;
         misplaced       = tlast;
@@ -1247,6 +1278,130 @@ task automatic start_tx(int from, int to);
 endtask
 
 // ----------------------------------------------------------------------------
+// Page write against the swapping boundary
+// ----------------------------------------------------------------------------
+
+int  sweep_before;
+int  sweep_after;
+int  sweep_timed_before;
+int  sweep_timed_after;
+
+initial begin
+    sweep_before       = 0;
+    sweep_after        = 0;
+    sweep_timed_before = 0;
+    sweep_timed_after  = 0;
+end
+
+// With a swap pending, one page write is queued just after a register clock
+// edge and the symbol's first subcarrier is offered `delay` core cycles
+// later (earlier when negative). The shadow read-back shows the new shadow
+// page and the TX output of the written PRB the page swapped in, so the
+// value must be in exactly one. The write's core cycle lies between the
+// rises of reg_req and reg_ack, and the boundary within BOUNDARY_SLACK
+// cycles of the first subcarrier's acceptance into an empty pipeline. The
+// outcome must be the ordering table's for some pair of cycles in those
+// ranges.
+task automatic boundary_write_trial(int symbol_start, int delay, int prb);
+    bit         incoming;
+    bit [31:0]  value;
+    bit [31:0]  readback;
+    bit         discriminates;
+    bit         write_early;
+    bit         before_possible;
+    bit         after_possible;
+    int         ticket;
+    longint     write_first;
+    longint     write_last;
+    longint     boundary_first;
+    longint     boundary_last;
+    string      outcome;
+
+    if (!mirror_tx_aligned || mirror_tx_count != 0 || tx_expected_queue.size() != 0)
+        fail("boundary write trial not started at a drained symbol boundary");
+    incoming = !mirror_active_page;
+    value    = page_image[incoming][prb] ^ 32'h0000_0A5A;
+    if (value == page_image[!incoming][prb])
+        value = value ^ 32'h8000_0000;
+
+    // Both outcomes must differ on some beat of the written PRB
+    discriminates = 1'b0;
+    for (int k = 0; k < 12; k++) begin
+        bit [31:0] data;
+        bit [11:0] gain_new;
+        bit [11:0] gain_old;
+        data     = tx_vectors[symbol_start + 12 * prb + k][31:0];
+        gain_new = entry_gain(value, granted_now);
+        gain_old = entry_gain(page_image[incoming][prb], granted_now);
+        if (tx_scale(data[15:0], gain_new) != tx_scale(data[15:0], gain_old))
+            discriminates = 1'b1;
+        if (tx_scale(data[31:16], gain_new) != tx_scale(data[31:16], gain_old))
+            discriminates = 1'b1;
+    end
+    if (!discriminates)
+        fail($sformatf("boundary write to PRB %0d would not show in the TX output", prb));
+
+    // Write and first subcarrier, the subcarrier first for a negative delay
+    request_swap();
+    @(posedge clk_reg);
+    #(reg_period_ns * 0.25);
+    if (delay < 0) begin
+        start_tx(symbol_start, symbol_start + 1);
+        repeat (-delay) @(posedge clk_core);
+        ticket = register_push(1'b1, ADDRESS_PAGE + 12'(prb), value);
+    end else begin
+        ticket = register_push(1'b1, ADDRESS_PAGE + 12'(prb), value);
+        repeat (delay) @(posedge clk_core);
+        start_tx(symbol_start, symbol_start + 1);
+    end
+    register_wait(ticket);
+    wait_tx_drained("page write at the swapping boundary");
+    write_first    = request_rise_cycle - 1;
+    write_last     = ack_rise_cycle;
+    boundary_first = tx_accept_cycle;
+    boundary_last  = tx_accept_cycle + BOUNDARY_SLACK;
+    if (write_last < write_first || write_last - write_first > 40)
+        fail($sformatf("request and acknowledge of a boundary write seen in cycles %0d and %0d", write_first, write_last));
+
+    // Page that took the write
+    register_expect(ADDRESS_STATUS, 32'h0000_0070, {25'h0, 1'b1, incoming, 5'h00}, "STATUS after a swap with a boundary write");
+    register_read(ADDRESS_PAGE + 12'(prb), readback);
+    if (readback === value) begin
+        write_early = 1'b0;
+        page_image[!incoming][prb] = value;
+    end else if (readback === page_image[!incoming][prb]) begin
+        write_early = 1'b1;
+        page_image[incoming][prb] = value;
+    end else begin
+        fail($sformatf("shadow entry %0d reads %h after a boundary write of %h, expected either", prb, readback, value));
+    end
+
+    // Outcome against the observed cycles
+    before_possible = write_first < boundary_last;
+    after_possible  = write_last >= boundary_first;
+    if (write_early && !before_possible)
+        fail($sformatf("write between cycles %0d and %0d reached the page swapped in at a boundary from cycle %0d", write_first, write_last, boundary_first));
+    if (!write_early && !after_possible)
+        fail($sformatf("write between cycles %0d and %0d missed the page swapped in at a boundary from cycle %0d", write_first, write_last, boundary_first));
+    if (write_early) begin
+        sweep_before = sweep_before + 1;
+        if (!after_possible)
+            sweep_timed_before = sweep_timed_before + 1;
+    end else begin
+        sweep_after = sweep_after + 1;
+        if (!before_possible)
+            sweep_timed_after = sweep_timed_after + 1;
+    end
+    outcome = write_early ? "before" : "at or after";
+    $display("swap: delay %3d, PRB %3d, write in cycles %0d to %0d, boundary from %0d, write %s the boundary",
+             delay, prb, write_first, write_last, boundary_first, outcome);
+
+    // Rest of the symbol, bit-exact on the page now active
+    start_tx(tx_pointer, symbol_start + TX_SUBCARRIERS);
+    wait_tx_drained("symbol after a boundary write");
+endtask
+
+// ----------------------------------------------------------------------------
 // Runs
 // ----------------------------------------------------------------------------
 
@@ -1479,6 +1634,8 @@ task automatic test_swap();
     bit [31:0] page_one [0:255];
     bit [31:0] page_two [0:255];
     longint    nonzero_before;
+    int        sweep_start;
+    int        sweep_delays [SWEEP_TRIALS] = '{-8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 36};
 
     generate_page(32'h1234_5678, page_one);
     generate_page(32'h8765_4321, page_two);
@@ -1533,6 +1690,20 @@ task automatic test_swap();
     wait_tx_drained("swap after a boundary");
     register_expect(ADDRESS_STATUS, 32'h0000_0070, 32'h0000_0060, "STATUS after the third swap");
 
+    // Page writes swept across the swapping boundary. A write queued just
+    // after a register clock edge is performed about 18 core cycles later
+    // and acknowledged after about 30, so single steps from 9 to 22 cross
+    // the boundary cycle, and -8 and 36 give outcomes that the observed
+    // cycles alone decide.
+    sweep_start = tx_pointer;
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++)
+        boundary_write_trial(sweep_start, sweep_delays[trial], 1 + (trial * 53) % (TX_PRBS - 1));
+    check_shadow_page();
+    $display("swap: %0d boundary writes, %0d before the boundary (%0d by timing alone), %0d at or after it (%0d by timing alone)",
+             SWEEP_TRIALS, sweep_before, sweep_timed_before, sweep_after, sweep_timed_after);
+    if (sweep_before == 0 || sweep_after == 0)
+        fail($sformatf("boundary sweep does not straddle the boundary: %0d before, %0d after", sweep_before, sweep_after));
+
     // Granted change mid-symbol
     start_tx(tx_pointer, tx_pointer + 100);
     wait_tx_drained("granted change pause");
@@ -1550,7 +1721,7 @@ task automatic test_swap();
 
     if (tx_nonzero_count == nonzero_before)
         fail("TX output zero after the swaps");
-    $display("swap: %0d beats through four swaps and a granted change, bit-exact", tx_out_count);
+    $display("swap: %0d beats through %0d swaps and a granted change, bit-exact", tx_out_count, 4 + SWEEP_TRIALS);
     register_expect(ADDRESS_STATUS, 32'h0000_0002, 32'h0, "STATUS.tx_framing without a TX marker fault");
 endtask
 

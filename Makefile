@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# Makefile    Kinneret-LBT build from RTL to placement
+# ----------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+
+include flow/settings.mk
+
+BUILD   = build/$(DESIGN)
+LOGS    = $(BUILD)/logs
+REPORTS = $(BUILD)/reports
+STAMPS  = $(BUILD)/stamps
+
+export SDC_FUNC   = constraints/$(DESIGN)_func.sdc
+export SDC_SHIFT  = constraints/$(DESIGN)_shift.sdc
+export SDC_COMMON = constraints/$(DESIGN)_common.sdc
+export REPORT_DIR = $(REPORTS)
+export WORK_DIR   = $(BUILD)/objects
+
+# The SDC sources the sign-off command's clock arrival procedures
+SIGNOFF_HOME  = $(patsubst %/bin/,%,$(dir $(shell readlink -f $$(command -v signoff))))
+SDC_FILES     = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(SIGNOFF_HOME)/sdc.tcl
+STAGES        = floorplan pdn scan global_place detail_place
+FLOW_HELPERS  = $(filter-out flow/synth.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+
+.PHONY: all synth $(STAGES) clean FORCE
+.DELETE_ON_ERROR:
+
+all: detail_place
+
+synth:        $(BUILD)/1_synth.v
+floorplan:    $(BUILD)/2_floorplan.odb
+pdn:          $(BUILD)/3_pdn.odb
+scan:         $(BUILD)/4_scan.odb
+global_place: $(BUILD)/5_global_place.odb
+detail_place: $(BUILD)/6_detail_place.odb
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the digest of a stage's input files, settings and tool, and
+# is rewritten only when that digest changes. Stages depend on their stamp,
+# so a touched but unchanged input does not rerun them.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); \
+	   $(foreach name,$(1),printf '%s=%s\n' '$(name)' '$($(name))';) \
+	   $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(STAMPS)/synth.sha256: flow/synth.tcl $(RTL_FILES) FORCE
+	$(call content_stamp,$(SYNTH_SETTINGS),yosys -V)
+
+$(STAMPS)/floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_HELPERS) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS),openroad -version)
+
+$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_HELPERS) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(PDN_SETTINGS),openroad -version)
+
+$(STAMPS)/scan.sha256: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_HELPERS) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS),openroad -version)
+
+$(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
+
+$(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS) $(REPORTS) $(WORK_DIR)
+	NETLIST=$@ yosys -q -c flow/synth.tcl -l $(LOGS)/1_synth.log
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# OpenROAD stages
+# ----------------------------------------------------------------------------
+
+# $(1) is the stage and $(2) the checkpoint that it starts from
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	INPUT_DB=$(2) OUTPUT_DB=$@ NETLIST=$(BUILD)/1_synth.v \
+	    openroad -exit -no_init -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(LOGS)/$(basename $(@F)).log
+	@test -s $@
+endef
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call openroad_stage,floorplan,)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call openroad_stage,pdn,$(BUILD)/2_floorplan.odb)
+
+$(BUILD)/4_scan.odb: $(STAMPS)/scan.sha256
+	$(call openroad_stage,scan,$(BUILD)/3_pdn.odb)
+
+$(BUILD)/5_global_place.odb: $(STAMPS)/global_place.sha256
+	$(call openroad_stage,global_place,$(BUILD)/4_scan.odb)
+
+$(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.sha256
+	$(call openroad_stage,detail_place,$(BUILD)/5_global_place.odb)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+DESIGN_TAPS    = $(shell sed -n 's/^ *parameter TAPS *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
+
+.PHONY: ci ci-model ci-function ci-layout
+
+ci: ci-model ci-function ci-layout
+
+# The committed ROMs and cases must be exactly what their generators write
+ci-model:
+	python3 model/kinneret_model.py --selftest
+	rm -rf build/generated && mkdir -p build/generated/rtl build/generated/cases
+	python3 model/generate_roms.py --output build/generated/rtl
+	python3 model/generate_cases.py --taps $(DESIGN_TAPS) --output build/generated/cases > /dev/null
+	diff -r build/generated/rtl/pfb_coefficient_rom.v rtl/pfb_coefficient_rom.v
+	diff -r build/generated/rtl/fft_twiddle_rom.v rtl/fft_twiddle_rom.v
+	diff -r -x README.rst build/generated/cases tests/cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
+
+ci-layout: $(BUILD)/6_detail_place.odb
+	INPUT_DB=$(BUILD)/6_detail_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
+	    LIMITS_FILE=signoff/$(DESIGN).limits.toml openroad -exit -no_init scripts/check_floorplan.tcl \
+	    2>&1 | tee $(REPORTS)/check_floorplan.rpt
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.odb --out build/signoff/early -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: $(BUILD)/6_detail_place.odb
+	INPUT_DB=$< PICTURE=$(REPORTS)/layout.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# settings.mk    Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# Each stage's list of names below goes into its content stamp, so a stage
+# is redone when one of its own settings changes.
+
+# ----------------------------------------------------------------------------
+# Design and run
+# ----------------------------------------------------------------------------
+
+export DESIGN            = kinneret_lbt
+export THREADS           = 8
+
+export RTL_FILES         = $(sort $(wildcard rtl/*.v))
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
+LIB_DIR                  = $(PLATFORM_DIR)/lib/NLDM
+
+# LVT comes first, since it gives the flops and clock buffers
+export VT_LIST           = LVT RVT SLVT
+VT_TAGS                  = L R SL
+
+export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF            = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                           $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export GDS_FILES         = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# Standard cells of one corner ($(1): SS, TT or FF) in the Vts of $(2)
+cell_libs = $(foreach vt,$(2), \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAM views are typical only, in ns and pF. They follow the standard
+# cells in every list, so that a session's units are ps and fF.
+export MACRO_LIBS        = $(LIB_DIR)/fakeram_256x64.lib \
+                           $(LIB_DIR)/fakeram7_256x32.lib
+export SLOW_LIB_FILES    = $(strip $(call cell_libs,SS,$(VT_LIST)) $(MACRO_LIBS))
+export TYPICAL_LIB_FILES = $(strip $(call cell_libs,TT,$(VT_LIST)) $(MACRO_LIBS))
+export FAST_LIB_FILES    = $(strip $(call cell_libs,FF,$(VT_LIST)) $(MACRO_LIBS))
+
+export PLACE_SITE        = asap7sc7p5t
+export MAKE_TRACKS       = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL        = $(PLATFORM_DIR)/setRC.tcl
+
+# DFFHQx4 has no scan twin, so flops map to DFFHQN
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export TIEHI_CELL        = TIEHIx1_ASAP7_75t_L
+export TIELO_CELL        = TIELOx1_ASAP7_75t_L
+export BUFFER_CELL       = BUFx2_ASAP7_75t_L
+export HOLD_BUF_CELL     = BUFx2_ASAP7_75t_L
+export PORT_DRIVER       = BUFx4_ASAP7_75t_R
+
+PLATFORM_SETTINGS        = DESIGN PLATFORM_DIR VT_LIST TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES \
+                           MACRO_LIBS SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES PLACE_SITE \
+                           MAKE_TRACKS SET_RC_TCL DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL \
+                           HOLD_BUF_CELL PORT_DRIVER $(ROUTING_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+ROUTING_SETTINGS         = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ABC maps to LVT and SLVT at the slow corner. RVT is as large as LVT and
+# only slower, so it is left to later power recovery.
+export SYNTH_LIB_FILES   = $(strip $(call cell_libs,SS,$(VT_LIST)))
+export ABC_LIB_FILES     = $(strip $(call cell_libs,SS,LVT SLVT))
+export DFF_LIB           = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ABC_DRIVER_CELL   = BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF       = 3.9
+export SLVT_AREA_FACTOR  = 1.5
+
+SYNTH_SETTINGS           = DESIGN RTL_FILES SYNTH_LIB_FILES ABC_LIB_FILES MACRO_LIBS \
+                           SLOW_LIB_FILES DFF_LIB DONT_USE_CELLS ABC_DRIVER_CELL ABC_LOAD_FF \
+                           SLVT_AREA_FACTOR TIEHI_CELL TIELO_CELL BUFFER_CELL FLOW_HOME
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION  = 54
+export TAPCELL_TCL       = $(PLATFORM_DIR)/openRoad/tapcell.tcl
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+PDN_SETTINGS             =
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS       = 12
+
+SCAN_SETTINGS            = SCAN_CHAINS
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export FILL_CELLS        = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag) \
+                             DECAPx1_ASAP7_75t_$(tag) DECAPx2_ASAP7_75t_$(tag) DECAPx4_ASAP7_75t_$(tag) \
+                             DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
+
+PLACE_SETTINGS           = FILL_CELLS PLACE_DENSITY SCAN_CHAINS
