@@ -662,6 +662,16 @@ tree is built. The placed-design timing in this datasheet uses ideal clocks
 with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
 the macros.
 
+The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
+uncertainty, the flip-flop's setup and clock-to-output times and 5% of
+derate on the data path and on a tree of about 300 ps are taken off. The
+filter's multipliers take two stages, the twiddle multipliers three, the
+squares of the bin power two, and the accumulator loop one, as the pipeline
+tables give. SLVT is kept below 25% of the cells at placement, so that the
+35% cap holds after repair, and goes first to the accumulator loop and the
+twiddle multipliers. RVT is allowed but is as large as LVT and only slower,
+so synthesis maps to LVT and SLVT and leaves RVT to power recovery.
+
 Eighteen clock gates (``ICGx1``) gate wide register groups that load rarely,
 such as the shadow and active register copies and the TX datapath. Each
 passes the clock while ``scan_en`` or ``test_mode`` is high.

@@ -44,6 +44,13 @@ and none fails, among them::
     check_floorplan: pass max_routing_layer  M7                       target M7
     check_floorplan: 0 failures
 
+The check was seen to fail on bad inputs made for the purpose and not kept:
+a database with page B mirrored (``FAIL page_b pins``) and a copy of the
+settings with the top routing layer at M8 (``FAIL max_routing_layer``). On
+the global placement database it fails ``keepout_cells``, because 73 cells
+that are not yet legalized straddle the keep-out, so CI checks the detailed
+placement.
+
 ``signoff run --early`` on the same database passes lock, placement (taps),
 constrained, exceptions and sdc, with 31,356 timed endpoints and 16
 exceptions.
