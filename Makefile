@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile    Kinneret-LBT build from RTL to placement
+# Makefile    Kinneret-LBT build from RTL to global route
 # ----------------------------------------------------------------------------
 
 SHELL       := bash
@@ -21,7 +21,7 @@ export WORK_DIR   = $(BUILD)/objects
 # The SDC sources the sign-off command's clock arrival procedures
 SIGNOFF_HOME  = $(patsubst %/bin/,%,$(dir $(shell readlink -f $$(command -v signoff))))
 SDC_FILES     = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(SIGNOFF_HOME)/sdc.tcl
-STAGES        = floorplan pdn scan global_place detail_place
+STAGES        = floorplan pdn scan global_place detail_place cts global_route
 FLOW_HELPERS  = $(filter-out flow/synth.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 .PHONY: all synth $(STAGES) clean FORCE
@@ -35,6 +35,8 @@ pdn:          $(BUILD)/3_pdn.odb
 scan:         $(BUILD)/4_scan.odb
 global_place: $(BUILD)/5_global_place.odb
 detail_place: $(BUILD)/6_detail_place.odb
+cts:          $(BUILD)/7_cts.odb
+global_route: $(BUILD)/8_global_route.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -68,6 +70,12 @@ $(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(FLOW_
 
 $(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
+
+$(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(CTS_SETTINGS),openroad -version)
+
+$(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS),openroad -version)
 
 FORCE:
 
@@ -106,6 +114,12 @@ $(BUILD)/5_global_place.odb: $(STAMPS)/global_place.sha256
 
 $(BUILD)/6_detail_place.odb: $(STAMPS)/detail_place.sha256
 	$(call openroad_stage,detail_place,$(BUILD)/5_global_place.odb)
+
+$(BUILD)/7_cts.odb: $(STAMPS)/cts.sha256
+	$(call openroad_stage,cts,$(BUILD)/6_detail_place.odb)
+
+$(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha256
+	$(call openroad_stage,global_route,$(BUILD)/7_cts.odb)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

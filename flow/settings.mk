@@ -127,3 +127,30 @@ export FILL_CELLS        = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) F
                              DECAPx6_ASAP7_75t_$(tag) DECAPx10_ASAP7_75t_$(tag))
 
 PLACE_SETTINGS           = FILL_CELLS PLACE_DENSITY SCAN_CHAINS
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One LVT buffer size for the whole tree, and clock wires estimated on M5
+# rather than at the platform's 51 ohm/um
+export CTS_BUFFER_LIST    = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER     = M5
+
+# Margins are in ps. Hold at the SRAM inputs lost about 5 ps between the
+# tree's placement estimate and global route, so hold is repaired to 10.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+CTS_SETTINGS             = CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN \
+                           HOLD_SLACK_MARGIN
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+export GLOBAL_ROUTE_ITERATIONS = 50
+
+GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS

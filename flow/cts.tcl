@@ -1,0 +1,327 @@
+# ----------------------------------------------------------------------------
+# cts.tcl    Clock trees, timing repair at two corners
+# ----------------------------------------------------------------------------
+
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SET_RC_TCL
+              DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+              CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "cts: $name is not set (flow/settings.mk or the environment)"
+  }
+}
+file mkdir $::env(REPORT_DIR)
+
+# Setup is repaired at the slow corner and hold at the fast one, so both
+# corners are loaded. The design has no generated clock, whose latency would
+# mix them.
+read_db $::env(INPUT_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(SDC_FUNC)
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# Function mode holds scan_en and test_mode by case analysis, so placement
+# repair left them unbuffered, with scan_en alone on 7,590 pins. Shift mode
+# switches them, so they are repaired here with the case analysis lifted.
+set cells_before [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set scan_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well apart from their flops. Their clock pins are taken off
+# the clock net here and hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "cts: SRAM [$inst getName] has no connected clock pin"
+  }
+  lappend sram_clocks [list $inst [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+if {[llength $sram_clocks] != 8} {
+  error "cts: found [llength $sram_clocks] SRAMs, not 8"
+}
+
+# Without -dont_use_dummy_load the tree builder stops with CTS-0118, as it
+# finds no physical master for its dummy load CKINVDCx10
+clock_tree_synthesis \
+  -buf_list $::env(CTS_BUFFER_LIST) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# Leaf nets below a root net, through the tree's own buffers only, so that
+# a net behind a clock gate is never chosen
+proc leaf_nets {root buffers} {
+  set leaves {}
+  set queue  [list $root]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $buffers} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Each SRAM takes the leaf net whose buffer stands nearest its clock pin
+set sram_report {}
+foreach entry $sram_clocks {
+  lassign $entry inst root_name
+  set root   [$block findNet $root_name]
+  set leaves [leaf_nets $root $::env(CTS_BUFFER_LIST)]
+  if {[llength $leaves] == 0} {
+    error "cts: no leaf net below $root_name for [$inst getName]"
+  }
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best      ""
+  set best_dist ""
+  foreach leaf $leaves {
+    set box  [[driver_of $leaf] getBBox]
+    set dist [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $dist < $best_dist} {
+      set best      $leaf
+      set best_dist $dist
+    }
+  }
+  $clock_pin connect $best
+  lappend sram_report [list [$inst getName] [$best getName] [ord::dbu_to_microns $best_dist]]
+}
+
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from each clock's mean arrival at its registers, which
+# the constraints find once they are read with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc count_cells {block} {
+  set cells 0
+  set slvt  0
+  set area  0.0
+  foreach inst [$block getInsts] {
+    set box  [$inst getBBox]
+    set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  return [list $cells $slvt $area]
+}
+
+proc slack_figures {} {
+  return [list \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+}
+
+set tree_figures [slack_figures]
+puts [format "cts: after the tree, setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" {*}$tree_figures]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+
+# Hold margin in ps, checked at the fast corner without breaking setup at
+# the slow one
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    dict set hold_buffers [$inst getName] 1
+  }
+}
+
+# Hold buffers in front of the SRAMs' inputs, counted back from each pin
+set sram_hold_buffers {}
+foreach entry $sram_clocks {
+  set inst [lindex $entry 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [driver_of [$iterm getNet]]
+    while {$driver ne "NULL" && [dict exists $hold_buffers [$driver getName]]
+           && ![dict exists $sram_hold_buffers [$driver getName]]} {
+      dict set sram_hold_buffers [$driver getName] 1
+      set input "NULL"
+      foreach pin [$driver getITerms] {
+        if {[$pin getIoType] eq "INPUT" && [$pin getNet] ne "NULL"} {
+          set input [$pin getNet]
+        }
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set driver [driver_of $input]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Clock and repair buffers join the supply nets
+global_connect
+
+write_db $::env(OUTPUT_DB)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Spread of the late arrival over the flip-flops' clock pins at the slow
+# corner, without clock gates and SRAMs
+proc flop_skew {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no flip-flop clock pins for $clock"
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Slack is taken with propagated clocks, setup at the slow corner and hold
+# at the fast one, with placement parasitics and the tree's wires on M5
+set repair_figures [slack_figures]
+lassign [count_cells $block] cell_count slvt_count cell_area
+set core        [$block getCoreArea]
+set utilization [expr {100.0 * $cell_area / (double([$core dx]) * [$core dy])}]
+
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+
+set report_file $::env(REPORT_DIR)/cts.rpt
+set report [open $report_file w]
+puts $report [format "cells                      %d" $cell_count]
+puts $report [format "utilization_pct            %.2f" $utilization]
+puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
+puts $report [format "clock_buffers              %d" $clock_buffers]
+puts $report [format "enable_repair_buffers      %d" $scan_buffers]
+puts $report [format "hold_buffers               %d" [dict size $hold_buffers]]
+puts $report [format "hold_buffers_sram          %d" [dict size $sram_hold_buffers]]
+foreach clock {clk_core clk_reg} {
+  foreach corner {slow fast} {
+    puts $report [format "%-26s %.1f" insertion_${clock}_${corner}_ps [mean_clock_arrival $clock $corner]]
+  }
+  puts $report [format "%-26s %.1f" flop_skew_${clock}_slow_ps [flop_skew $clock]]
+}
+puts $report [format "tree_setup_wns_slow_ps     %.1f" [lindex $tree_figures 0]]
+puts $report [format "tree_setup_tns_slow_ps     %.1f" [lindex $tree_figures 1]]
+puts $report [format "tree_hold_wns_fast_ps      %.1f" [lindex $tree_figures 2]]
+puts $report [format "tree_hold_tns_fast_ps      %.1f" [lindex $tree_figures 3]]
+puts $report [format "setup_wns_slow_ps          %.1f" [lindex $repair_figures 0]]
+puts $report [format "setup_tns_slow_ps          %.1f" [lindex $repair_figures 1]]
+puts $report [format "hold_wns_fast_ps           %.1f" [lindex $repair_figures 2]]
+puts $report [format "hold_tns_fast_ps           %.1f" [lindex $repair_figures 3]]
+foreach entry $sram_report {
+  puts $report [format "sram_clock                 %s on %s, %.1f um" {*}$entry]
+}
+puts $report ""
+close $report
+report_clock_latency -scenes slow -digits 1 >> $report_file
+report_clock_latency -scenes fast -digits 1 >> $report_file
+report_clock_skew -setup -scenes slow -digits 1 >> $report_file
+report_clock_skew -hold  -scenes fast -digits 1 >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+
+puts [format "cts: setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast), %d hold buffers" \
+  {*}$repair_figures [dict size $hold_buffers]]

@@ -1,0 +1,150 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl    Global route, congestion and routed-estimate timing
+# ----------------------------------------------------------------------------
+
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SET_RC_TCL
+              DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+              GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "global_route: $name is not set (flow/settings.mk or the environment)"
+  }
+}
+file mkdir $::env(REPORT_DIR)
+
+read_db $::env(INPUT_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment \
+  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+
+# Overflow is allowed here so that the congestion report is written, and
+# the stage fails below if any remains
+set congestion_file $::env(REPORT_DIR)/global_route_congestion.rpt
+tee -file $congestion_file -quiet [list \
+  global_route -allow_congestion -verbose \
+    -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+    -congestion_report_file $::env(REPORT_DIR)/global_route_overflow.rpt]
+
+set congestion [open $congestion_file]
+set usage_lines {}
+set overflow    ""
+foreach line [split [read $congestion] "\n"] {
+  if {[regexp {^(M\d+|Total)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*\d+} $line]} {
+    lappend usage_lines $line
+  }
+  regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+close $congestion
+if {$overflow eq ""} {
+  error "global_route: no total overflow in $congestion_file"
+}
+
+# ----------------------------------------------------------------------------
+# Timing with global-route parasitics
+# ----------------------------------------------------------------------------
+
+# The constraints are read with the tree built, so port budgets count from
+# each clock's mean arrival with the routed estimate
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set setup_wns [sta::worst_slack -max -corner slow]
+set setup_tns [sta::total_negative_slack -max -corner slow]
+set hold_wns  [sta::worst_slack -min -corner fast]
+set hold_tns  [sta::total_negative_slack -min -corner fast]
+
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr cell_count
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt_count
+  }
+}
+
+# Routing guides and the supply connections are kept in the database
+global_connect
+
+write_db $::env(OUTPUT_DB)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Spread of the late arrival over the flip-flops' clock pins at the slow
+# corner, without clock gates and SRAMs
+proc flop_skew {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no flip-flop clock pins for $clock"
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+set report_file $::env(REPORT_DIR)/global_route.rpt
+set report [open $report_file w]
+puts $report [format "cells                      %d" $cell_count]
+puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
+puts $report [format "grt_overflow               %d" $overflow]
+foreach clock {clk_core clk_reg} {
+  foreach corner {slow fast} {
+    puts $report [format "%-26s %.1f" insertion_${clock}_${corner}_ps [mean_clock_arrival $clock $corner]]
+  }
+  puts $report [format "%-26s %.1f" flop_skew_${clock}_slow_ps [flop_skew $clock]]
+}
+puts $report [format "setup_wns_slow_ps          %.1f" $setup_wns]
+puts $report [format "setup_tns_slow_ps          %.1f" $setup_tns]
+puts $report [format "hold_wns_fast_ps           %.1f" $hold_wns]
+puts $report [format "hold_tns_fast_ps           %.1f" $hold_tns]
+puts $report ""
+puts $report "Layer usage and overflow"
+foreach line $usage_lines {
+  puts $report "  $line"
+}
+puts $report ""
+close $report
+report_clock_latency -scenes slow -digits 1 >> $report_file
+report_clock_latency -scenes fast -digits 1 >> $report_file
+report_clock_skew -setup -scenes slow -digits 1 >> $report_file
+report_clock_skew -hold  -scenes fast -digits 1 >> $report_file
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+puts [format "global_route: overflow %d, setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" \
+  $overflow $setup_wns $setup_tns $hold_wns $hold_tns]
+
+if {$overflow > 0} {
+  error "global_route: $overflow overflowed edges remain, see $congestion_file"
+}
