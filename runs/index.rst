@@ -3,9 +3,10 @@ Kinneret-LBT runs
 =================
 
 Each run that decided something has a record beside this table. The
-figures are at the SS corner with ideal clocks. Runs 02 and 03 include 28 ps
-of setup uncertainty and 5% derates, and run 00 includes neither. Hold, DRC
-and IR drop are not run until the clock tree and routing exist. Runs 00 to 02
+figures are setup at the SS corner, with ideal clocks up to run 03 and the
+built tree in run 04, whose hold is at the FF corner. Runs 02 to 04 include
+28 ps of setup uncertainty and 5% derates, and run 00 includes neither. DRC
+and IR drop are not run until the design is routed in detail. Runs 00 to 02
 used the RTL of the commit named and flow scripts from before their first
 commit, and run 03 used the commit named for both.
 
@@ -16,6 +17,7 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 01     synthesis, TAPS 8      a2020a8       not timed   --        --        --           --           13,022
 02     detail_place, TAPS 8   a2020a8       +67.4       0         not run   0            not run      13,688
 03     detail_place, TAPS 6   08d08bf       +56.4       0         not run   0            not run      13,129
+04     global_route, TAPS 6   4833aaa       +21.6       0         +2.5      0            not run      13,600
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
