@@ -662,6 +662,14 @@ tree is built. The placed-design timing in this datasheet uses ideal clocks
 with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
 the macros.
 
+Run 04 built both trees with LVT ``BUFx12`` buffers. The eight SRAM clock
+pins are taken off ``clk_core`` while the tree is built and then joined to
+the nearest leaf of the register tree, so that one tree clocks both. After
+global route ``clk_core`` arrives at its registers 308.9 ps after the port at
+SS (182.6 ps at FF) with 61.8 ps of spread over the flip-flops, and
+``clk_reg`` at 92.2 ps. Hold is repaired at FF to a margin of 10 ps, which
+took 2,936 buffers, 368 of them on SRAM inputs.
+
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
 derate on the data path and on a tree of about 300 ps are taken off. The
