@@ -21,8 +21,8 @@ export WORK_DIR   = $(BUILD)/objects
 # The SDC sources the sign-off command's clock arrival procedures
 SIGNOFF_HOME  = $(patsubst %/bin/,%,$(dir $(shell readlink -f $$(command -v signoff))))
 SDC_FILES     = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(SIGNOFF_HOME)/sdc.tcl
-STAGES        = floorplan pdn scan global_place detail_place cts global_route
-FLOW_HELPERS  = $(filter-out flow/synth.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+STAGES        = floorplan pdn scan global_place detail_place cts global_route detail_route
+FLOW_HELPERS  = $(filter-out flow/synth.tcl flow/final.tcl flow/timing_model.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 .PHONY: all synth $(STAGES) clean FORCE
 .DELETE_ON_ERROR:
@@ -37,6 +37,7 @@ global_place: $(BUILD)/5_global_place.odb
 detail_place: $(BUILD)/6_detail_place.odb
 cts:          $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
+detail_route: $(BUILD)/9_detail_route.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -76,6 +77,9 @@ $(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(FLOW_HELPERS) $
 
 $(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS),openroad -version)
+
+$(STAMPS)/detail_route.sha256: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS),openroad -version)
 
 FORCE:
 
@@ -121,6 +125,59 @@ $(BUILD)/7_cts.odb: $(STAMPS)/cts.sha256
 $(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha256
 	$(call openroad_stage,global_route,$(BUILD)/7_cts.odb)
 
+$(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha256
+	$(call openroad_stage,detail_route,$(BUILD)/8_global_route.odb)
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+FINAL_SOURCE         = $(BUILD)/9_detail_route.odb
+
+export FINAL_NETLIST = $(BUILD)/final.v
+export FINAL_DEF     = $(BUILD)/final.def
+export FINAL_LEF     = $(BUILD)/final.lef
+export FINAL_SDC     = $(BUILD)/final.sdc
+export FINAL_SPEF    = $(BUILD)/final.spef
+
+.PHONY: final gds views
+
+final: $(BUILD)/final.odb
+gds:   $(BUILD)/final.gds
+views: $(BUILD)/final.gds $(BUILD)/final_slow.lib $(BUILD)/final_fast.lib
+
+$(STAMPS)/final.sha256: $(FINAL_SOURCE) flow/final.tcl $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(FINAL_SETTINGS) FINAL_SOURCE,openroad -version)
+
+$(BUILD)/final.odb: $(STAMPS)/final.sha256
+	$(call openroad_stage,final,$(FINAL_SOURCE))
+
+$(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_LEF) $(FINAL_SDC) $(FINAL_SPEF): $(BUILD)/final.odb
+
+# One corner a session, so that each view has its own corner's delays
+$(BUILD)/final_slow.lib: $(BUILD)/final.odb flow/timing_model.tcl
+	CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" INPUT_DB=$< OUTPUT_LIB=$@ \
+	    openroad -exit -no_init -threads $(THREADS) flow/timing_model.tcl 2>&1 | tee $(LOGS)/final_slow_lib.log
+	@test -s $@
+
+$(BUILD)/final_fast.lib: $(BUILD)/final.odb flow/timing_model.tcl
+	CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" INPUT_DB=$< OUTPUT_LIB=$@ \
+	    openroad -exit -no_init -threads $(THREADS) flow/timing_model.tcl 2>&1 | tee $(LOGS)/final_fast_lib.log
+	@test -s $@
+
+$(WORK_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE)
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $@ \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(BUILD)
+
+# The GDS is streamed from the final DEF with the platform's layer map, and
+# the cells' own layouts are kept as instances
+$(BUILD)/final.gds: $(BUILD)/final.odb $(WORK_DIR)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DEF) -rd in_files="$(GDS_FILES)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(WORK_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+	@test -s $@
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -144,6 +201,7 @@ ci-model:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
+	python3 scripts/reset_xcheck.py build/reset_xcheck
 
 ci-layout: $(BUILD)/6_detail_place.odb
 	INPUT_DB=$(BUILD)/6_detail_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
@@ -163,3 +221,33 @@ picture: $(BUILD)/6_detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every result from the RTL to the GDS and hand-off views, then the project's
+# own checks and the sign-off command. Each check runs whatever the others
+# give, and the target fails if any of them fails.
+.PHONY: signoff project-checks
+
+signoff: views
+	status=0; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) \
+	    2>&1 | tee $(REPORTS)/signoff.rpt || status=1; \
+	exit $$status
+
+# The scan shift simulation, the four-state reset check, the layout check and
+# the accumulator loop's slack at SS, each run whatever the others give
+project-checks: $(BUILD)/final.odb
+	status=0; \
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) build/scan_shift \
+	    2>&1 | tee $(REPORTS)/scan_shift.rpt || status=1; \
+	python3 scripts/reset_xcheck.py build/reset_xcheck \
+	    2>&1 | tee $(REPORTS)/reset_xcheck.rpt || status=1; \
+	INPUT_DB=$(BUILD)/final.odb openroad -exit -no_init -threads $(THREADS) scripts/check_layout.tcl \
+	    2>&1 | tee $(REPORTS)/check_layout.rpt || status=1; \
+	INPUT_DB=$(BUILD)/final.odb SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads $(THREADS) \
+	    scripts/report_accumulator.tcl 2>&1 | tee $(REPORTS)/accumulator_loop.rpt || status=1; \
+	exit $$status

@@ -154,3 +154,26 @@ export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 
 GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+export DETAIL_ROUTE_ITERATIONS = 64
+export ANTENNA_REPAIR_ROUNDS   = 3
+
+DETAIL_ROUTE_SETTINGS    = FILL_CELLS DETAIL_ROUTE_ITERATIONS ANTENNA_REPAIR_ROUNDS
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+export RCX_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+export PHYSICAL_CELLS    = FILLER* DECAP* TAPCELL*
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The SRAMs have no layout in the kit and stay empty in the GDS
+export GDS_ALLOW_EMPTY   = fakeram.*
+
+FINAL_SETTINGS           = RCX_RULES PHYSICAL_CELLS
+GDS_SETTINGS             = KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY

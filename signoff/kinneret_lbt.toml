@@ -134,3 +134,13 @@ text   = ["6'd17", "6'd19", "6'd23", "6'd25", "6'd29", "6'd31", "6'd32", "6'd34"
           "6'd51", "6'd52", "6'd53", "6'd54", "6'd55", "6'd56", "6'd57", "6'd58", "6'd59", "6'd60",
           "6'd61", "6'd62", "6'd63"]
 reason = "no stage pair forms these exponents: n·r·64/L reaches only multiples of 1 up to 15, of 2 up to 30 and of 3 up to 45"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sense_tdata[10]", "sense_tdata[11]", "sense_tdata[12]", "sense_tdata[13]", "sense_tdata[14]", "sense_tdata[15]",
+          "sense_tdata[26]", "sense_tdata[27]", "sense_tdata[28]", "sense_tdata[29]", "sense_tdata[30]", "sense_tdata[31]"]
+reason = "the sensing beat carries 10-bit I in bits 9:0 and Q in bits 25:16, and the interface leaves the other bits unread"
