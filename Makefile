@@ -242,7 +242,7 @@ signoff: views
 # the accumulator loop's slack at SS, each run whatever the others give
 project-checks: $(BUILD)/final.odb
 	status=0; \
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) build/scan_shift \
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) build/scan_shift --chains-report $(REPORTS)/scan_chains.rpt \
 	    2>&1 | tee $(REPORTS)/scan_shift.rpt || status=1; \
 	python3 scripts/reset_xcheck.py build/reset_xcheck \
 	    2>&1 | tee $(REPORTS)/reset_xcheck.rpt || status=1; \
