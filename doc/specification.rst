@@ -622,7 +622,10 @@ Macros and data flow
 --------------------
 
 The data flow runs west to east around the keep-out. The six state banks
-stand in three columns of an even bank above an odd one, on the west side.
+stand in three columns of an even bank above an odd one, on the west side,
+one row (0.270 µm) apart. The lowest read pin of a bank lies 48 nm above its
+edge, and M4's wide-metal rule asks 72 nm from a wide shape, so banks that
+abut break it against the obstruction of the bank below (run 05).
 Column A (E0, O0) is mirrored so that its pins face east into a channel that
 it shares with column B (E1, O1), whose pins face west. Column C (E2, O2)
 stands back to back with column B and faces east into the filter's output

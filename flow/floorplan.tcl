@@ -148,8 +148,12 @@ set page_height  [ord::dbu_to_microns [[$page_macro(a) getMaster] getHeight]]
 # less the macros' halos, fall under the 14 um that keeps a row's taps.
 set shortest_row  14.0
 set channel       [snap_up [expr {max($shortest_row + 2 * $::env(MACRO_ROWS_HALO_X), 0.10 * $die_width)}] $grid_x]
-set stack_ly      [expr {$core_ly + [snap_down [expr {($core_height - 2 * $state_height) / 2}] $grid_y]}]
-set stack_uy      [expr {$stack_ly + 2 * $state_height}]
+# The lowest read pin of a state macro stands 48 nm above its edge, and M4's
+# wide-metal rule wants 72 nm to the obstruction of a macro abutting below,
+# so the banks of a column stand one row apart
+set stack_gap     $grid_y
+set stack_ly      [expr {$core_ly + [snap_down [expr {($core_height - 2 * $state_height - $stack_gap) / 2}] $grid_y]}]
+set stack_uy      [expr {$stack_ly + 2 * $state_height + $stack_gap}]
 set column_x(0)   $core_lx
 set column_x(1)   [expr {$column_x(0) + $state_width + $channel}]
 set column_x(2)   [expr {$column_x(1) + $state_width}]
@@ -158,7 +162,7 @@ set column_orient {MY R0 MY}
 foreach column {0 1 2} {
   set orientation [lindex $column_orient $column]
   place_at $state_macro(o$column) $column_x($column) $stack_ly $orientation
-  place_at $state_macro(e$column) $column_x($column) [expr {$stack_ly + $state_height}] $orientation
+  place_at $state_macro(e$column) $column_x($column) [expr {$stack_ly + $state_height + $stack_gap}] $orientation
 }
 set fir_channel_lx [expr {$column_x(2) + $state_width}]
 

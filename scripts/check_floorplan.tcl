@@ -289,6 +289,8 @@ foreach column {0 1 2} {
     set even_y [[$state_macro(e$column) getBBox] yMin]
     set odd_y  [[$state_macro(o$column) getBBox] yMin]
     check "column $column banks" [expr {$even_y > $odd_y}] "even at [um $even_y], odd at [um $odd_y]" "even above odd"
+    set gap [expr {$even_y - [[$state_macro(o$column) getBBox] yMax]}]
+    check "column $column gap" [expr {$gap >= [ord::microns_to_dbu 0.072]}] "[um $gap] um" ">= 0.072 um, M4 wide-metal spacing"
   }
 }
 foreach {page side} {a east b west} {
