@@ -21,7 +21,7 @@ export WORK_DIR   = $(BUILD)/objects
 # The SDC sources the sign-off command's clock arrival procedures
 SIGNOFF_HOME  = $(patsubst %/bin/,%,$(dir $(shell readlink -f $$(command -v signoff))))
 SDC_FILES     = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(SIGNOFF_HOME)/sdc.tcl
-STAGES        = floorplan pdn scan global_place detail_place cts global_route detail_route
+STAGES        = floorplan pdn scan global_place detail_place cts global_route detail_route eco
 FLOW_HELPERS  = $(filter-out flow/synth.tcl flow/final.tcl flow/timing_model.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 .PHONY: all synth $(STAGES) clean FORCE
@@ -38,6 +38,7 @@ detail_place: $(BUILD)/6_detail_place.odb
 cts:          $(BUILD)/7_cts.odb
 global_route: $(BUILD)/8_global_route.odb
 detail_route: $(BUILD)/9_detail_route.odb
+eco:          $(BUILD)/10_eco.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -80,6 +81,9 @@ $(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(FLOW_H
 
 $(STAMPS)/detail_route.sha256: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS),openroad -version)
+
+$(STAMPS)/eco.sha256: $(BUILD)/9_detail_route.odb flow/eco.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(ECO_SETTINGS),openroad -version)
 
 FORCE:
 
@@ -128,11 +132,14 @@ $(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha256
 $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha256
 	$(call openroad_stage,detail_route,$(BUILD)/8_global_route.odb)
 
+$(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
+	$(call openroad_stage,eco,$(BUILD)/9_detail_route.odb)
+
 # ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
-FINAL_SOURCE         = $(BUILD)/9_detail_route.odb
+FINAL_SOURCE         = $(BUILD)/10_eco.odb
 
 export FINAL_NETLIST = $(BUILD)/final.v
 export FINAL_DEF     = $(BUILD)/final.def

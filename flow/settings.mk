@@ -177,3 +177,19 @@ export GDS_ALLOW_EMPTY   = fakeram.*
 
 FINAL_SETTINGS           = RCX_RULES PHYSICAL_CELLS
 GDS_SETTINGS             = KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold margin in ps against the routed extraction, for the few picoseconds
+# that sign-off's own extraction differs by
+export ECO_HOLD_MARGIN   = 5
+
+# Clock roots, and the test ports that every mode holds by case analysis
+export PORT_BUFFER_EXEMPT = clk_core clk_reg scan_en test_mode
+
+# Widest M7 shape across that the deck allows (M7.W.2), in um
+export M7_MAX_WIDTH      = 0.640
+
+ECO_SETTINGS             = ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES

@@ -1,0 +1,251 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
+              SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+              MIN_CLK_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
+              M7_MAX_WIDTH} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco: $name is not set (flow/settings.mk or the environment)"
+  }
+}
+file mkdir $::env(REPORT_DIR) $::env(WORK_DIR)
+
+read_db $::env(INPUT_DB)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+
+proc slack_figures {} {
+  return [list \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so one SPEF serves both corners
+set spef $::env(WORK_DIR)/eco_start.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set start_figures [slack_figures]
+puts [format "eco: routed, setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" {*}$start_figures]
+
+# ----------------------------------------------------------------------------
+# Connections before the change
+# ----------------------------------------------------------------------------
+
+# Each cell's connections before repair, so that every net whose pins change
+# or move loses its wires and is routed again
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Supply via stacks
+# ----------------------------------------------------------------------------
+
+# M7 carries no straps, so each via stack from M6 to M9 lands on an M7 pad as
+# wide as the M9 strap above it. The deck bars M7 shapes wider than 640 nm
+# across (M7.W.2), so the arrays that touch M7 lose columns until their M7
+# shape fits.
+set m7_limit [ord::microns_to_dbu $::env(M7_MAX_WIDTH)]
+set narrowed {}
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set columns_before [$params getNumCutCols]
+  while {1} {
+    set width 0
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+        set width [expr {max($width, [$box getDX])}]
+      }
+    }
+    if {$width <= $m7_limit || [$params getNumCutCols] == 1} {
+      break
+    }
+    $params setNumCutCols [expr {[$params getNumCutCols] - 1}]
+    $via setViaParams $params
+  }
+  lappend narrowed [format "%s %d to %d columns, %.3f um on M7" [$via getName] $columns_before \
+    [$params getNumCutCols] [ord::dbu_to_microns $width]]
+  if {$width > $m7_limit} {
+    error "eco: [$via getName] is [ord::dbu_to_microns $width] um wide on M7 with one column"
+  }
+}
+foreach line $narrowed {
+  puts "eco: $line"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers and hold
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set pins_before [net_pins $block]
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+
+# Ports that switch and meet logic with no buffer or inverter between, such
+# as the scan ports stitched after placement buffered the others, get the
+# port driver beside their pin. The clock roots and the ports that every mode
+# holds by case analysis are left as they are.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+set driver_master [[ord::get_db] findMaster $::env(PORT_DRIVER)]
+set core          [$block getCoreArea]
+set port_buffers  {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$bterm getName] in $::env(PORT_BUFFER_EXEMPT)} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {($input || [$iterm getIoType] eq "OUTPUT") && ![is_buffer [$iterm getInst]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+
+  set index     [llength $port_buffers]
+  set buffer    [odb::dbInst_create $block $driver_master port_buffer_$index]
+  set port_net  [odb::dbNet_create $block port_net_$index]
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+
+  set box [$bterm getBBox]
+  set x   [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$driver_master getWidth])}]
+  set y   [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$driver_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$bterm getName]
+}
+puts "eco: [llength $port_buffers] port buffers: $port_buffers"
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+set pins_after [net_pins $block]
+set rerouted 0
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}  {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+set drc_report $::env(REPORT_DIR)/eco_drc.rpt
+detailed_route \
+  -output_drc $drc_report \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set drc [open $drc_report]
+  foreach line [split [read $drc] "\n"] {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr violations
+    }
+  }
+  close $drc
+}
+
+write_db $::env(OUTPUT_DB)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(WORK_DIR)/eco_end.spef
+read_spef -corner slow $::env(WORK_DIR)/eco_end.spef
+read_spef -corner fast $::env(WORK_DIR)/eco_end.spef
+set end_figures [slack_figures]
+
+set report_file $::env(REPORT_DIR)/eco.rpt
+set report [open $report_file w]
+puts $report [format "cells_added                %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+puts $report [format "port_buffers               %d" [llength $port_buffers]]
+puts $report [format "vias_narrowed              %d" [llength $narrowed]]
+puts $report [format "nets_rerouted              %d" $rerouted]
+puts $report [format "router_violations          %d" $violations]
+puts $report [format "setup_wns_slow_ps          %.1f -> %.1f" [lindex $start_figures 0] [lindex $end_figures 0]]
+puts $report [format "setup_tns_slow_ps          %.1f -> %.1f" [lindex $start_figures 1] [lindex $end_figures 1]]
+puts $report [format "hold_wns_fast_ps           %.1f -> %.1f" [lindex $start_figures 2] [lindex $end_figures 2]]
+puts $report [format "hold_tns_fast_ps           %.1f -> %.1f" [lindex $start_figures 3] [lindex $end_figures 3]]
+puts $report ""
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 1 >> $report_file
+
+puts [format "eco: %d router violations, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  $violations [lindex $end_figures 0] [lindex $end_figures 2]]
