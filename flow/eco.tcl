@@ -122,6 +122,10 @@ foreach line $narrowed {
 remove_fillers
 set pins_before [net_pins $block]
 set cells_before [llength [$block getInsts]]
+set pins_before_cells {}
+foreach inst [$block getInsts] {
+  dict set pins_before_cells [$inst getName] 1
+}
 
 global_route -start_incremental
 
@@ -175,7 +179,20 @@ foreach bterm [$block getBTerms] {
 puts "eco: [llength $port_buffers] port buffers: $port_buffers"
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells from before the ECO are locked while the new ones are legalized, so
+# that only new cells move and only their nets are routed again
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $pins_before_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set pins_after [net_pins $block]
