@@ -19,17 +19,22 @@ Findings
 ========
 
 The findings and their coverage follow. A run named ``test=NAME`` is a run of
-the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
+the testbench, the placed-design check is ``scripts/check_floorplan.tcl``, and
+the layout check is ``scripts/check_layout.tcl``. The results of runs 05 and
+06 come from their sign-off runs, in which every testbench run passed on the
+RTL, on the synthesized netlist and on the routed netlist, and from the
+project's own checks on their final views (records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 30 19
+   :widths: 5 32 7 26 15 15
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covered by
+     - Result
    * - R1
      - ``txout_tready`` low for one cycle while the output stage is loaded
        from a registered ready loses beat k and sends beat k+1 twice.
@@ -39,6 +44,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        register. It is the one port without a register behind it, and the
        constraints give the reason.
      - ``test=txstall``
+     - pass, runs 05 and 06
+
    * - R2
      - The first bin of a window is bin 0, which a normal map leaves
        unmapped, so no accumulator clears and the next window starts from the
@@ -47,6 +54,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - On a window's first bin every accumulator takes zero as feedback,
        mapped or not.
      - ``test=workload``, ``test=commit``
+     - pass, runs 05 and 06
+
    * - R3
      - After a core reset in mid-traffic the counters start on any sample, so
        frames mix antennas and a half-filled FFT stage never drains.
@@ -55,6 +64,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        sets a sticky error, completes the open symbol with zeros and
        realigns.
      - ``test=reset_core``, ``test=framing``
+     - pass, runs 05 and 06
+
    * - R4
      - After power-up or a core reset the pages are random or half written,
        and the first symbols leave with arbitrary gains on busy RB sets.
@@ -62,6 +73,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - Gains are forced to zero from reset until the first swap, and the
        latched outcomes reset to not granted.
      - ``test=swap``, ``test=reset_core``
+     - pass, runs 05 and 06
+
    * - R5
      - ``rst_core_n`` asserted between edges while ``sense_tvalid`` is high
        leaves a synchronously cleared ``sense_tready`` high to the next edge,
@@ -69,7 +82,9 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - high
      - The port handshake flip-flops are cleared asynchronously and kept off
        the scan chains.
-     - ``test=reset_core``, ``test=reset_reg``
+     - ``test=reset_core``, ``test=reset_reg``, the four-state reset check
+     - pass, runs 05 and 06
+
    * - R6
      - At ``TAPS`` 6 or 7 a contiguous grouping of past samples leaves E2
        and O2 holding nothing.
@@ -78,6 +93,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        group B 2, 5 and 8, group C 3, 6 and 9.
      - structure check of the synthesized netlist, model comparison at the
        chosen ``TAPS``
+     - pass, runs 05 and 06
+
    * - R7
      - A stall between the once-per-PRB page read and its use applies PRB
        k+1's gain to PRB k's last subcarrier, or loses it.
@@ -85,6 +102,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - Page read data is captured in the cycle it is valid, stalled or not,
        and held until its PRB reaches the multiplier.
      - ``test=txstall``
+     - pass, runs 05 and 06
+
    * - R8
      - Pages A and B placed upright with pins east put page A's 75 pins
        against page B's obstructed edge, with no room for hold buffers.
@@ -92,6 +111,9 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - The pages face a shared channel, A with pins east and B with pins
        west, and the TX datapath lies east of page B.
      - placed-design check (orientation and pin facing), detailed route
+     - pass. Run 05 routed the pages' pins with no violation, and the
+       placed-design check passed on run 06
+
    * - R9
      - A 256-cycle state sweep after reset stalls the sensing input for
        about 237 samples.
@@ -99,13 +121,18 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - No sweep. Read data is forced to zero in the first symbol after
        alignment, when each entry is read exactly once.
      - ``test=reset_core``, ``FIGURE sense_stall_cycles`` of ``test=workload``
+     - pass, 0 stall cycles, runs 05 and 06
+
    * - R10
      - A keep-out drawn at rounded coordinates covers 5.8% of the outline and
        leaves strips of the monitor's square open to cells and M1 to M4.
      - medium
      - The square is computed from the die by query and rounded outward to
        the row and track grid.
-     - placed-design check (area, centre, no cell or M1 to M4 shape inside)
+     - placed-design check (area, centre, no cell or M1 to M4 shape
+       inside), layout check on the routed design
+     - pass, runs 05 and 06
+
    * - R11
      - The first window after a core reset holds only the symbols after the
        alignment, from a filter in zero state, so a busy subband reads idle
@@ -115,6 +142,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        began after a ``sense_tlast`` seen since the alignment and at least
        ``TAPS - 1`` symbols after it, and had no framing error.
      - ``test=framing``, ``test=reset_core``
+     - pass, runs 05 and 06
+
    * - R12
      - If the mask takes the latest assessment as its outcome, a subband
        with backoff slots still to count is transmitted, and if it takes the
@@ -125,6 +154,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        held through the occupancy whatever the assessments say, and cleared
        by a release command, the occupancy limit or a disable.
      - ``test=access``
+     - pass, runs 05 and 06
+
    * - R13
      - After a core reset in mid-symbol the TX source continues, and the
        block counts from a subcarrier that is not the first, so every later
@@ -135,6 +166,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        after every ``txin_tlast``, and an early or missing one sets
        ``STATUS.tx_framing`` and forces zero gain up to the next.
      - ``test=txframing``, ``test=reset_core``
+     - pass, runs 05 and 06
+
    * - R14
      - A map change in mid-window splits a busy signal's energy between two
        subbands, so both read idle, and a window can end with a partly
@@ -145,6 +178,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
        commit loads them before the first bin of the next window, which uses
        them unchanged throughout.
      - ``test=commit``
+     - pass, runs 05 and 06
+
    * - R15
      - The next window's first bin can follow the last bin in the very next
        cycle, while the ended window is still compared. A commit taken at
@@ -154,6 +189,8 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - The thresholds and parameters of a window are held with its totals
        until its status beat is formed.
      - ``test=commit``
+     - pass, runs 05 and 06
+
    * - R16
      - A register write to the shadow page in the cycle in which a swap takes
        effect would reach the macro that has just become active, which the
@@ -162,8 +199,11 @@ the testbench, and the placed-design check is ``scripts/check_floorplan.tcl``.
      - A page access always goes to the macro that is not active in its own
        cycle. The interface datasheet gives the order.
      - ``test=swap``, a sweep of 16 page writes across a swapping boundary
+     - pass, runs 05 and 06
+
    * - R17
      - A zero LFSR seed locks the backoff draw at zero forever.
      - low
      - A zero seed loads as ``16'h0001``.
      - ``test=access``
+     - pass, runs 05 and 06

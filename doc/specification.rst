@@ -20,6 +20,12 @@ The block is one flat level, ``kinneret_lbt``, hardened on ASAP7 with eight
 SRAM macros. The SoC holds two instances, one per carrier. The top-level
 parameter ``TAPS`` (taps per branch, 6 to 10) sets the size of the filter.
 
+The RTL is frozen at commit ef9de3e, with ``TAPS`` at 6. The first sign-off
+run (run 05) called for no RTL change, since every function, logic and
+crossing check passed and each of its misses lies in the layout. A later
+change to the RTL needs a reason from a report, a review finding or a failing
+test.
+
 The main figures of the block follow.
 
 =============================  ==========================================
@@ -622,10 +628,11 @@ Macros and data flow
 --------------------
 
 The data flow runs west to east around the keep-out. The six state banks
-stand in three columns of an even bank above an odd one, on the west side,
-one row (0.270 µm) apart. The lowest read pin of a bank lies 48 nm above its
-edge, and M4's wide-metal rule asks 72 nm from a wide shape, so banks that
-abut break it against the obstruction of the bank below (run 05).
+stand in three columns of an even bank above an odd one, on the west side.
+The banks of a column stand 0.288 µm apart, one row rounded up to the M4
+track grid. The lowest read pin of a bank lies 48 nm above its edge, and
+M4's wide-metal rule asks 72 nm from a wide shape, so banks that abut break
+it against the obstruction of the bank below (run 05).
 Column A (E0, O0) is mirrored so that its pins face east into a channel that
 it shares with column B (E1, O1), whose pins face west. Column C (E2, O2)
 stands back to back with column B and faces east into the filter's output
@@ -671,7 +678,10 @@ the nearest leaf of the register tree, so that one tree clocks both. After
 global route ``clk_core`` arrives at its registers 308.9 ps after the port at
 SS (182.6 ps at FF) with 61.8 ps of spread over the flip-flops, and
 ``clk_reg`` at 92.2 ps. Hold is repaired at FF to a margin of 10 ps, which
-took 2,936 buffers, 368 of them on SRAM inputs.
+took 2,936 buffers, 368 of them on SRAM inputs. On the routed design of run
+06, sign-off reads a mean arrival of 278.1 ps at SS and 163.6 ps at FF for
+``clk_core``, 99.9 ps at SS for ``clk_reg``, 43.0 ps of skew and a clock
+slew of at most 41.3 ps.
 
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
@@ -697,7 +707,37 @@ straps are the block's supply pins. The state banks draw 21 mW of the block's
 estimated 55 mW, so their M4 supply pins are strapped on M5 at half the core
 pitch (2.7 µm). The page macros are strapped at the core pitch. M7 carries
 signals only, apart from the landing pads of the via stacks between M6 and
-M9. The static drop must stay within 3% of the supply on VDD and on VSS.
+M9. Those pads are as wide as the M9 straps, 1.6 µm, and break the deck's
+640 nm limit on an M7 shape's width (145 markers in run 06). The static
+drop must stay within 3% of the supply on VDD and on VSS, and run 06 reads
+1.22% with the grid fed over the M9 pins.
+
+Routing and final views
+=======================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Fill and decap cells
+go in ahead of the detailed router, so that it routes round them and no cell
+is added next to a finished wire. The kit's technology LEF has no antenna
+rules, so the antenna check finds nothing and no diode is added.
+
+An ECO stage on the routed database is written for three changes that
+sign-off asked for. Each port that switches and meets logic with no buffer
+or inverter between gets a ``BUFx4`` beside its pin. In run 06 these are
+``reg_req``, ``rst_reg_n``, ``scan_in[11]``, ``txout_tready`` and the twelve
+``scan_out``. Hold is repaired to 5 ps at FF against the routed extraction.
+The via arrays from the M6 straps to the M9 straps are narrowed to four
+columns on V6 and six on V7, so that their M7 pads are 0.630 µm across. The
+changed nets are then routed again in detail. The stage does not yet
+converge in detailed routing (run 07), so the final views are written from
+the detailed route, and the port buffers and the M7 pads stay open.
+
+The final stage writes the database, the DEF, the netlist without fill, decap
+and tap cells, an abstract LEF, the SDC and the SPEF from the kit's extraction
+rules, which serve both corners. A Liberty view is written for SS and for FF,
+each in a session that loads only its own corner. Its input arcs include the
+``BUFx4`` driving cell that the constraints give each input. The GDS is
+streamed from the DEF with the platform's layer map, and the SRAMs, which have
+no layout in the kit, stay empty in it.
 
 Test
 ====

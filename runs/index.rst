@@ -5,10 +5,12 @@ Kinneret-LBT runs
 Each run that decided something has a record beside this table. The
 figures are setup at the SS corner, with ideal clocks up to run 03 and the
 built tree in run 04, whose hold is at the FF corner. Runs 02 to 04 include
-28 ps of setup uncertainty and 5% derates, and run 00 includes neither. DRC
-and IR drop are not run until the design is routed in detail. Runs 00 to 02
+28 ps of setup uncertainty and 5% derates, and run 00 includes neither. Runs
+05 and 06 are the sign-off command's figures on the routed design with
+extracted parasitics, and their DRC column counts the deck's markers beyond
+those of stock blocks, with the router's own count after it. Runs 00 to 02
 used the RTL of the commit named and flow scripts from before their first
-commit, and run 03 used the commit named for both.
+commit, and runs 03 to 07 used the commit named for both.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -18,6 +20,9 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 02     detail_place, TAPS 8   a2020a8       +67.4       0         not run   0            not run      13,688
 03     detail_place, TAPS 6   08d08bf       +56.4       0         not run   0            not run      13,129
 04     global_route, TAPS 6   4833aaa       +21.6       0         +2.5      0            not run      13,600
+05     sign-off, routed       521fadf       +36.1       0         −2.8      0            150 and 3    13,565
+06     sign-off, banks apart  3311029       +37.5       0         +0.7      0            145 and 0    13,577
+07     ECO trials             a9c1dc9       not routed  --        --        --           --           --
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
