@@ -102,3 +102,22 @@ max    = 0
 [[goal]]
 figure = "bench_window_latency_cycles"
 max    = 96
+
+# ----------------------------------------------------------------------------
+# Outline, from 54% starting utilization at a width of 1.5 heights
+# ----------------------------------------------------------------------------
+
+# The frozen RTL's synthesized cells and the eight macros fill 54% of a
+# 23,482 um2 core, which with its pin margins gives a die of 24,162 um2.
+# The bounds allow 2% either way for a later netlist.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 23700
+max    = 24650
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.49
+max    = 1.51
