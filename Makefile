@@ -22,7 +22,6 @@ export WORK_DIR   = $(BUILD)/objects
 SIGNOFF_HOME  = $(patsubst %/bin/,%,$(dir $(shell readlink -f $$(command -v signoff))))
 SDC_FILES     = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) $(SIGNOFF_HOME)/sdc.tcl
 STAGES        = floorplan pdn scan global_place detail_place cts global_route detail_route eco
-FLOW_HELPERS  = $(filter-out flow/synth.tcl flow/final.tcl flow/timing_model.tcl $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 .PHONY: all synth $(STAGES) clean FORCE
 .DELETE_ON_ERROR:
@@ -58,31 +57,31 @@ endef
 $(STAMPS)/synth.sha256: flow/synth.tcl $(RTL_FILES) FORCE
 	$(call content_stamp,$(SYNTH_SETTINGS),yosys -V)
 
-$(STAMPS)/floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_HELPERS) FORCE
+$(STAMPS)/floorplan.sha256: $(BUILD)/1_synth.v flow/floorplan.tcl FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(FLOORPLAN_SETTINGS),openroad -version)
 
-$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_HELPERS) FORCE
+$(STAMPS)/pdn.sha256: $(BUILD)/2_floorplan.odb flow/pdn.tcl FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(PDN_SETTINGS),openroad -version)
 
-$(STAMPS)/scan.sha256: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_HELPERS) FORCE
+$(STAMPS)/scan.sha256: $(BUILD)/3_pdn.odb flow/scan.tcl FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(SCAN_SETTINGS),openroad -version)
 
-$(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
 
-$(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
 
-$(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(CTS_SETTINGS),openroad -version)
 
-$(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS),openroad -version)
 
-$(STAMPS)/detail_route.sha256: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/detail_route.sha256: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS),openroad -version)
 
-$(STAMPS)/eco.sha256: $(BUILD)/9_detail_route.odb flow/eco.tcl $(FLOW_HELPERS) $(SDC_FILES) FORCE
+$(STAMPS)/eco.sha256: $(BUILD)/9_detail_route.odb flow/eco.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(ECO_SETTINGS),openroad -version)
 
 FORCE:
@@ -212,11 +211,13 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 	python3 scripts/reset_xcheck.py build/reset_xcheck
 
-ci-layout: $(BUILD)/6_detail_place.odb
-	INPUT_DB=$(BUILD)/6_detail_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
+# The layout checks read the database from global placement, the first with
+# the scan chains stitched
+ci-layout: $(BUILD)/5_global_place.odb
+	INPUT_DB=$(BUILD)/5_global_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
 	    LIMITS_FILE=signoff/$(DESIGN).limits.toml openroad -exit -no_init scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS)/check_floorplan.rpt
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.odb --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out build/signoff/early -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Layout picture

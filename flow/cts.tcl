@@ -33,20 +33,6 @@ set_routing_layers \
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-
-# Function mode holds scan_en and test_mode by case analysis, so placement
-# repair left them unbuffered, with scan_en alone on 7,590 pins. Shift mode
-# switches them, so they are repaired here with the case analysis lifted.
-set cells_before [llength [$block getInsts]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-set scan_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -290,7 +276,6 @@ puts $report [format "cells                      %d" $cell_count]
 puts $report [format "utilization_pct            %.2f" $utilization]
 puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
 puts $report [format "clock_buffers              %d" $clock_buffers]
-puts $report [format "enable_repair_buffers      %d" $scan_buffers]
 puts $report [format "hold_buffers               %d" [dict size $hold_buffers]]
 puts $report [format "hold_buffers_sram          %d" [dict size $sram_hold_buffers]]
 foreach clock {clk_core clk_reg} {

@@ -28,8 +28,15 @@ set_routing_layers \
 # Repair
 # ----------------------------------------------------------------------------
 
+# Function mode holds scan_en and test_mode by case analysis, which hides
+# their nets from repair, with scan_en alone on 7,590 pins. Shift mode
+# switches them, so repair runs with the case analysis lifted.
+set cells_before [llength [[ord::get_db_block] getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set repair_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 estimate_parasitics -placement
 
 # Setup only
@@ -104,6 +111,7 @@ set report_file $::env(REPORT_DIR)/detail_place.rpt
 set report [open $report_file w]
 puts $report [format "die_um                     %.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 puts $report [format "cells                      %d" $cell_count]
+puts $report [format "design_repair_buffers      %d" $repair_buffers]
 puts $report [format "utilization_pct            %.2f" $utilization]
 puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
 puts $report [format "setup_wns_slow_ps          %.1f" $wns]

@@ -5,8 +5,8 @@
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
               SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
               MIN_CLK_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
-              M7_MAX_WIDTH} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
+              M7_MAX_WIDTH ECO_EDITS} {
+  if {![info exists ::env($name)] || ($::env($name) eq "" && $name ne "ECO_EDITS")} {
     error "eco: $name is not set (flow/settings.mk or the environment)"
   }
 }
@@ -30,6 +30,16 @@ set_routing_layers \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
+
+# An empty list of edits gives a control run, which routes the database
+# again exactly as the stage would, with nothing changed
+set edits $::env(ECO_EDITS)
+foreach edit $edits {
+  if {$edit ni {vias ports hold}} {
+    error "eco: unknown edit '$edit' in ECO_EDITS"
+  }
+}
+puts "eco: edits {$edits}"
 
 proc slack_figures {} {
   return [list \
@@ -84,7 +94,7 @@ proc net_pins {block} {
 set m7_limit [ord::microns_to_dbu $::env(M7_MAX_WIDTH)]
 set narrowed {}
 foreach via [$block getVias] {
-  if {![$via hasParams]} {
+  if {"vias" ni $edits || ![$via hasParams]} {
     continue
   }
   if {"M7" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
@@ -142,7 +152,7 @@ set core          [$block getCoreArea]
 set port_buffers  {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+  if {"ports" ni $edits || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
       || [$bterm getName] in $::env(PORT_BUFFER_EXEMPT)} {
     continue
   }
@@ -178,7 +188,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: [llength $port_buffers] port buffers: $port_buffers"
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {"hold" in $edits} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Cells from before the ECO are locked while the new ones are legalized, so
 # that only new cells move and only their nets are routed again
@@ -220,7 +232,9 @@ global_connect
 set drc_report $::env(REPORT_DIR)/eco_drc.rpt
 detailed_route \
   -output_drc $drc_report \
+  -output_maze $::env(WORK_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 set violations 0

@@ -2,7 +2,7 @@
 # global_place.tcl    Timing-driven placement and scan stitching
 # ----------------------------------------------------------------------------
 
-foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES SDC_FUNC SET_RC_TCL
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES SDC_FUNC SET_RC_TCL BUFFER_CELL
               DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_CHAINS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "global_place: $name is not set (flow/settings.mk or the environment)"
@@ -214,6 +214,26 @@ puts $report [format "%-6d %-8s %-6d %s / %s" $core_chains clk_reg [llength $ord
   [[lindex $order 0] getName] [[lindex $order end] getName]]
 close $report
 puts "global_place: [llength $core_flops] core flops on $core_chains chains, [llength $reg_flops] on chain $core_chains"
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every port meets the core through a buffer of its own. This comes after
+# stitching, so that the scan ports get theirs. buffer_ports leaves out the
+# clocks and the inputs under case analysis, so scan_en and test_mode get
+# their buffers from insert_buffer.
+set cells_before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell $::env(BUFFER_CELL)
+
+foreach port_name {scan_en test_mode} {
+  set box [[$block findBTerm $port_name] getBBox]
+  set x   [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y   [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell $::env(BUFFER_CELL) -net [get_nets [[[$block findBTerm $port_name] getNet] getName]] \
+    -location [list $x $y] -buffer_name port_buffer_$port_name
+}
+puts "global_place: [expr {[llength [$block getInsts]] - $cells_before}] port buffers"
 
 # Buffers from repair join the supply nets
 global_connect

@@ -2,7 +2,7 @@
 # pdn.tcl    Rails, straps and the M8 and M9 top grid
 # ----------------------------------------------------------------------------
 
-foreach name {INPUT_DB OUTPUT_DB REPORT_DIR} {
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR PDN_STACK_COLUMNS M7_MAX_WIDTH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "pdn: $name is not set (flow/settings.mk or the environment)"
   }
@@ -40,8 +40,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's deck wants wider cut spacing above M6 than pdngen's default
-# via arrays give.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# via arrays give. A full array under an M9 strap lands on an M7 pad 1.6 um
+# across, and the deck allows M7 shapes up to 640 nm across (M7.W.2), so
+# each stack is held to a few columns of cuts.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} \
+  -max_columns $::env(PDN_STACK_COLUMNS)
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe  -grid top -layer M8 -width 1.600 -spacing 1.200 -pitch 16.20 -offset 2.000
@@ -73,6 +76,22 @@ pdngen
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
+}
+
+# M7 is a vertical layer, so a shape's width is its extent in x
+set m7_limit [ord::microns_to_dbu $::env(M7_MAX_WIDTH)]
+set m7_widest 0
+foreach via [$block getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+      set m7_widest [expr {max($m7_widest, [$box getDX])}]
+    }
+  }
+}
+puts [format "pdn: widest M7 via pad %.3f um, limit %.3f um" \
+  [ord::dbu_to_microns $m7_widest] $::env(M7_MAX_WIDTH)]
+if {$m7_widest > $m7_limit} {
+  error "pdn: an M7 via pad is [ord::dbu_to_microns $m7_widest] um wide"
 }
 
 write_db $::env(OUTPUT_DB)

@@ -108,7 +108,12 @@ FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS
 # Power grid
 # ----------------------------------------------------------------------------
 
-PDN_SETTINGS             =
+# Cut columns of each M6 to M9 via stack, whose M7 pad is then 0.516 um
+# across. The deck allows 640 nm (M7.W.2).
+export PDN_STACK_COLUMNS = 3
+export M7_MAX_WIDTH      = 0.640
+
+PDN_SETTINGS             = PDN_STACK_COLUMNS M7_MAX_WIDTH
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -138,10 +143,11 @@ export CTS_BUFFER_LIST    = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER     = M5
 
-# Margins are in ps. Hold at the SRAM inputs lost about 5 ps between the
-# tree's placement estimate and global route, so hold is repaired to 10.
+# Margins are in ps. Repaired to 10 ps after the tree, hold in run 06 kept
+# 3.4 ps on the register paths after routing and extraction, so it is now
+# repaired to 15.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 
 CTS_SETTINGS             = CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN \
                            HOLD_SLACK_MARGIN
@@ -189,7 +195,7 @@ export ECO_HOLD_MARGIN   = 5
 # Clock roots, and the test ports that every mode holds by case analysis
 export PORT_BUFFER_EXEMPT = clk_core clk_reg scan_en test_mode
 
-# Widest M7 shape across that the deck allows (M7.W.2), in um
-export M7_MAX_WIDTH      = 0.640
+# Edits that the stage makes. An empty list is the control run.
+export ECO_EDITS        ?= vias ports hold
 
-ECO_SETTINGS             = ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES
