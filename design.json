@@ -64,15 +64,15 @@
     "plusargs": [
       "+test=workload",
       "+test=load925",
-      "+test=reset_core",
+      "+test=reset_core +then=shift_reset",
       "+test=reset_reg",
       "+test=framing",
       "+test=access",
-      "+test=commit",
-      "+test=saturation",
+      "+test=commit +then=commit_boundary",
+      "+test=saturation +then=bins",
       "+test=txstall",
       "+test=swap",
-      "+test=bins",
+      "+test=swap_boundary",
       "+test=txframing"
     ]
   },

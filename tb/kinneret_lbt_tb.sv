@@ -20,6 +20,18 @@ localparam int          WINDOW_DEPTH        = 1024;
 localparam int          TX_DEPTH            = 65536;
 localparam int          SWEEP_TRIALS        = 16;
 localparam int          BOUNDARY_SLACK      = 3;
+localparam int          LAUNCH_PHASE_PS     = 120;
+localparam int          LAUNCH_WINDOW_PS    = 30;
+localparam int          LAUNCH_LEAD         = 16;
+localparam int          WINDOW_TO_STATUS    = 4;
+localparam int          SWAP_LAUNCH_FIRST   = 8;
+localparam int          SWAP_LAUNCHES       = 7;
+localparam int          COMMIT_LAUNCH_FIRST = 75;
+localparam int          COMMIT_LAUNCHES     = 8;
+localparam int          REPEAT_WINDOW       = 1024;
+localparam int          COMMIT_RESUME       = 384;
+localparam int          SHIFT_CYCLES        = 1024;
+localparam real         SHIFT_PERIOD_NS     = 10.0;
 
 localparam bit [11:0]   ADDRESS_ID          = 12'h000;
 localparam bit [11:0]   ADDRESS_STATUS      = 12'h001;
@@ -57,6 +69,9 @@ string test_name;
 
 bit    clk_core;
 bit    clk_reg;
+bit    shift_clocks;
+bit    core_clock_held;
+bit    reg_clock_held;
 logic  rst_core_n;
 logic  rst_reg_n;
 
@@ -69,12 +84,20 @@ initial begin
 end
 
 // The core clock splits its period on the 1 ps grid, so 0.941 ns stays exact.
+// In shift mode both generators hold their clocks low, and the shift task
+// drives the two clocks together.
 initial begin
     realtime high_ns;
-    clk_core = 1'b0;
+    clk_core        = 1'b0;
+    core_clock_held = 1'b0;
     #0.5;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
+        if (shift_clocks) begin
+            core_clock_held = 1'b1;
+            wait (!shift_clocks);
+            core_clock_held = 1'b0;
+        end
         clk_core = 1'b1;
         #(high_ns);
         clk_core = 1'b0;
@@ -82,17 +105,28 @@ initial begin
     end
 end
 
-// Register clock starts at an offset that is no multiple of the core period
+// Register clock starts at an offset that is no multiple of the core period,
+// and takes the same offset again after a shift.
 initial begin
-    clk_reg = 1'b0;
+    clk_reg        = 1'b0;
+    reg_clock_held = 1'b0;
     #1.737;
     forever begin
+        if (shift_clocks) begin
+            reg_clock_held = 1'b1;
+            wait (!shift_clocks);
+            #1.237;
+            reg_clock_held = 1'b0;
+        end
         clk_reg = 1'b1;
         #(reg_period_ns / 2.0);
         clk_reg = 1'b0;
         #(reg_period_ns / 2.0);
     end
 end
+
+initial
+    shift_clocks = 1'b0;
 
 // ----------------------------------------------------------------------------
 // Design
@@ -347,7 +381,7 @@ always @(posedge clk_reg) begin
     end else begin
         if (reg_ack && !register_ack_previous && core_reset_previous && !rst_core_n && monitors_armed)
             fail("reg_ack rose while the core is in reset");
-        if (reg_ack) begin
+        if (reg_ack && monitors_armed) begin
             if (register_ack_previous)
                 fail("reg_ack high for more than one clk_reg cycle");
             if (!register_busy)
@@ -412,8 +446,12 @@ function automatic int register_push(bit write, bit [11:0] address, bit [31:0] d
     return register_issued - 1;
 endfunction
 
+// Waits on the count alone. A wait on an expression with the ticket in it
+// becomes one trigger per call, and every trigger is evaluated in every time
+// step, which slowed each run several times over.
 task automatic register_wait(int ticket);
-    wait (register_done > ticket);
+    while (register_done <= ticket)
+        @(register_done);
 endtask
 
 task automatic register_write(bit [11:0] address, bit [31:0] data);
@@ -440,6 +478,85 @@ endtask
 
 task automatic register_drain();
     wait (register_done == register_issued);
+endtask
+
+// ----------------------------------------------------------------------------
+// Launch at a fixed clock phase
+// ----------------------------------------------------------------------------
+
+// The core cycle of a register access is known from the ports only to within
+// a few cycles, but it repeats exactly for requests that leave at one phase
+// of the two clocks. Accesses launched at that phase are therefore compared
+// cycle for cycle. The phase window keeps the launch edge and the seven
+// register edges after it at least 80 ps away from every core edge.
+longint  core_edge_ps;
+longint  reg_edge_ps;
+bit      launch_seen;
+longint  launch_request_offset;
+
+initial
+    launch_seen = 1'b0;
+
+// Inside an expression Verilator reads $realtime as whole time units, so it
+// is copied to a real first.
+function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+endfunction
+
+always @(posedge clk_core)
+    core_edge_ps = now_ps();
+
+always @(posedge clk_reg)
+    reg_edge_ps = now_ps();
+
+task automatic wait_until_cycle(longint cycle);
+    while (core_cycle < cycle) begin
+        @(posedge clk_core);
+        #(period_ns * 0.1);
+    end
+endtask
+
+// Next register edge at the launch phase, at least `lead` core cycles ahead
+task automatic find_launch(int lead, output longint edge_ps, output longint edge_cycle);
+    longint core_period_ps;
+    longint reg_period_ps;
+    longint phase;
+    @(posedge clk_core);
+    #(period_ns * 0.1);
+    core_period_ps = longint'(period_ns * 1000.0);
+    reg_period_ps  = longint'(reg_period_ns * 1000.0);
+    edge_ps        = reg_edge_ps + reg_period_ps;
+    forever begin
+        phase = (edge_ps - core_edge_ps) % core_period_ps;
+        if (edge_ps >= core_edge_ps + longint'(lead) * core_period_ps
+            && phase >= LAUNCH_PHASE_PS - LAUNCH_WINDOW_PS && phase <= LAUNCH_PHASE_PS + LAUNCH_WINDOW_PS)
+            break;
+        edge_ps = edge_ps + reg_period_ps;
+    end
+    edge_cycle = core_cycle + (edge_ps - core_edge_ps) / core_period_ps;
+endtask
+
+// Queued between the previous register edge and the launch edge, so that
+// the requester raises reg_req at the launch edge
+task automatic launch_write(longint edge_ps, bit [11:0] address, bit [31:0] data, output int ticket);
+    if (register_busy || register_queue.size() != 0)
+        fail("register port busy at a fixed-phase launch");
+    #(real'(edge_ps - longint'(reg_period_ns * 750.0) - now_ps()) / 1000.0);
+    ticket = register_push(1'b1, address, data);
+endtask
+
+// Requests launched at one phase must be seen to rise in the same core cycle
+// relative to the launch, or the comparison between them means nothing.
+task automatic check_launch(longint edge_cycle);
+    longint offset;
+    offset = request_rise_cycle - edge_cycle;
+    if (!launch_seen)
+        launch_request_offset = offset;
+    else if (offset != launch_request_offset)
+        fail($sformatf("reg_req of a fixed-phase launch seen %0d core cycles after the launch, earlier %0d", offset, launch_request_offset));
+    launch_seen = 1'b1;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -568,6 +685,7 @@ end
 bit      mirror_aligned;
 int      mirror_count;
 longint  window_end_cycles [$];
+longint  window_end_last;
 int      window_ends;
 int      latency_max;
 int      framing_events;
@@ -603,6 +721,7 @@ function automatic void sense_mirror(bit [21:0] sample, longint cycle);
             framing_events = framing_events + 1;
         end
         window_end_cycles.push_back(cycle + longint'(fill));
+        window_end_last = cycle + longint'(fill);
         window_ends  = window_ends + 1;
         mirror_count = 0;
     end else begin
@@ -618,6 +737,7 @@ bit          case_active;
 int          case_beat_base;
 int          beat_count;
 bit [63:0]   last_status;
+longint      last_status_cycle;
 bit [3:0]    granted_now;
 
 initial begin
@@ -652,8 +772,9 @@ always @(posedge clk_core) begin
             if (status_data !== window_vectors[index][207:144])
                 fail($sformatf("window %0d status %h, expected %h", index, status_data, window_vectors[index][207:144]));
         end
-        last_status = status_data;
-        granted_now = status_data[7:4];
+        last_status       = status_data;
+        last_status_cycle = core_cycle;
+        granted_now       = status_data[7:4];
         beat_count  = beat_count + 1;
     end
 end
@@ -880,6 +1001,7 @@ endfunction
 
 bit         txout_held;
 bit [32:0]  txout_held_beat;
+bit [32:0]  txout_last_beat;
 int         out_position;
 int         held_positions [12];
 
@@ -909,6 +1031,7 @@ always @(posedge clk_core) begin
         if (tx_expected_queue.size() == 0)
             fail($sformatf("TX output beat %h with no beat accepted for it", beat));
         expected = tx_expected_queue.pop_front();
+        txout_last_beat = beat;
         if (tx_check && beat !== expected)
             fail($sformatf("TX output beat %0d is %h, expected %h", tx_out_count, beat, expected));
         if (beat[31:0] != 32'h0)
@@ -1924,33 +2047,733 @@ task automatic test_reset_core();
 endtask
 
 // ----------------------------------------------------------------------------
+// Launch against a symbol boundary
+// ----------------------------------------------------------------------------
+
+bit      boundary_launch_seen;
+longint  launch_accept_offset;
+
+initial
+    boundary_launch_seen = 1'b0;
+
+function automatic bit [32:0] tx_beat_on(bit [32:0] beat, bit [31:0] entry, bit [3:0] granted);
+    bit [11:0] gain;
+    gain = entry_gain(entry, granted);
+    return {beat[32], tx_scale(beat[31:16], gain), tx_scale(beat[15:0], gain)};
+endfunction
+
+function automatic bit prb_shows(int symbol_start, int prb, bit [31:0] entry_one, bit [31:0] entry_two);
+    for (int k = 0; k < 12; k++) begin
+        bit [32:0] beat;
+        beat = tx_vectors[symbol_start + 12 * prb + k][32:0];
+        if (tx_beat_on(beat, entry_one, granted_now) != tx_beat_on(beat, entry_two, granted_now))
+            return 1'b1;
+    end
+    return 1'b0;
+endfunction
+
+// A write launched at the fixed phase, and the first subcarrier of a symbol
+// offered to the drained pipeline `delay` core cycles after the launch cycle
+task automatic launch_at_boundary(bit [11:0] address, bit [31:0] data, int delay, int symbol_start,
+                                  output longint write_first, output longint write_last);
+    longint  edge_ps;
+    longint  edge_cycle;
+    longint  offset;
+    int      ticket;
+    if (!mirror_tx_aligned || mirror_tx_count != 0 || tx_expected_queue.size() != 0 || txin_tvalid)
+        fail("fixed-phase launch not started at a drained symbol boundary");
+    // Register port back to idle before the launch
+    register_drain();
+    wait_cycles(LAUNCH_LEAD);
+    find_launch(LAUNCH_LEAD, edge_ps, edge_cycle);
+    fork
+        launch_write(edge_ps, address, data, ticket);
+        begin
+            wait_until_cycle(edge_cycle + delay);
+            start_tx(symbol_start, symbol_start + 1);
+        end
+    join
+    register_wait(ticket);
+    wait_tx_drained("write launched against a symbol boundary");
+    check_launch(edge_cycle);
+
+    // The first subcarrier must be accepted a fixed number of cycles after
+    // the cycle in which it was offered.
+    offset = tx_accept_cycle - edge_cycle - longint'(delay);
+    if (!boundary_launch_seen)
+        launch_accept_offset = offset;
+    else if (offset != launch_accept_offset)
+        fail($sformatf("first subcarrier accepted %0d cycles after its offer, earlier %0d", offset, launch_accept_offset));
+    boundary_launch_seen = 1'b1;
+    write_first = request_rise_cycle - 1;
+    write_last  = ack_rise_cycle;
+endtask
+
+// Page write launched with a swap pending. The new shadow page holds the
+// value when the write is at or after the boundary.
+task automatic page_launch_trial(int delay, int prb, output bit ahead);
+    int         symbol_start;
+    bit         incoming;
+    bit [31:0]  value;
+    bit [31:0]  readback;
+    longint     write_first;
+    longint     write_last;
+
+    symbol_start = tx_pointer;
+    request_swap();
+    incoming = !mirror_active_page;
+    value    = page_image[incoming][prb] ^ 32'h0000_0A5A;
+    if (value == page_image[!incoming][prb])
+        value = value ^ 32'h8000_0000;
+    if (!prb_shows(symbol_start, prb, value, page_image[incoming][prb]))
+        fail($sformatf("launched page write to PRB %0d would not show in the TX output", prb));
+
+    launch_at_boundary(ADDRESS_PAGE + 12'(prb), value, delay, symbol_start, write_first, write_last);
+    register_expect(ADDRESS_STATUS, 32'h0000_0070, {25'h0, 1'b1, incoming, 5'h00}, "STATUS after a swap with a launched page write");
+    register_read(ADDRESS_PAGE + 12'(prb), readback);
+    if (readback === value) begin
+        ahead = 1'b0;
+        page_image[!incoming][prb] = value;
+    end else if (readback === page_image[!incoming][prb]) begin
+        ahead = 1'b1;
+        page_image[incoming][prb] = value;
+    end else begin
+        fail($sformatf("shadow entry %0d reads %h after a launched write of %h, expected either", prb, readback, value));
+    end
+    if (ahead && write_first >= tx_accept_cycle + BOUNDARY_SLACK || !ahead && write_last < tx_accept_cycle)
+        fail($sformatf("page write between cycles %0d and %0d placed %s a boundary from cycle %0d",
+                       write_first, write_last, pick(ahead, "before", "at or after"), tx_accept_cycle));
+
+    // Rest of the symbol, bit-exact on the written PRB
+    start_tx(tx_pointer, symbol_start + TX_SUBCARRIERS);
+    wait_tx_drained("symbol after a launched page write");
+endtask
+
+// SWAP launched with none pending. STATUS and the first subcarrier show
+// whether the swap took this boundary or waits for the next.
+task automatic swap_launch_trial(int delay, output bit taken);
+    int         symbol_start;
+    bit         old_page;
+    bit [32:0]  beat;
+    bit [32:0]  on_old;
+    bit [32:0]  on_new;
+    bit [31:0]  status;
+    longint     write_first;
+    longint     write_last;
+
+    symbol_start = tx_pointer;
+    old_page     = mirror_active_page;
+    if (mirror_swap_pending)
+        fail("launched SWAP trial started with a swap pending");
+    register_expect(ADDRESS_STATUS, 32'h0000_0010, 32'h0, "STATUS.swap_pending before a launched SWAP");
+    beat   = tx_vectors[symbol_start][32:0];
+    on_old = tx_beat_on(beat, page_image[old_page][0], granted_now);
+    on_new = tx_beat_on(beat, page_image[!old_page][0], granted_now);
+    if (on_old == on_new)
+        fail("first subcarrier would not show which page is active");
+
+    // The first beat is judged once STATUS has shown the outcome
+    tx_check = 1'b0;
+    launch_at_boundary(ADDRESS_SWAP, 32'h1, delay, symbol_start, write_first, write_last);
+    tx_check = 1'b1;
+    register_read(ADDRESS_STATUS, status);
+    if (!status[4] && status[5] == !old_page)
+        taken = 1'b1;
+    else if (status[4] && status[5] == old_page)
+        taken = 1'b0;
+    else
+        fail($sformatf("STATUS %h after a launched SWAP with page %0d active", status, old_page));
+    if (txout_last_beat !== (taken ? on_new : on_old))
+        fail($sformatf("first subcarrier after a launched SWAP is %h, expected %h from the page that STATUS shows active",
+                       txout_last_beat, taken ? on_new : on_old));
+    if (taken && write_first >= tx_accept_cycle + BOUNDARY_SLACK || !taken && write_last < tx_accept_cycle)
+        fail($sformatf("SWAP between cycles %0d and %0d %s a boundary from cycle %0d",
+                       write_first, write_last, pick(taken, "took", "missed"), tx_accept_cycle));
+    if (taken)
+        mirror_active_page = !old_page;
+    else
+        mirror_swap_pending = 1'b1;
+
+    start_tx(tx_pointer, symbol_start + TX_SUBCARRIERS);
+    wait_tx_drained("symbol after a launched SWAP");
+endtask
+
+// String arms of ?: are sized as vectors and padded, so text is chosen here
+function automatic string pick(bit condition, string yes, string no);
+    if (condition)
+        return yes;
+    return no;
+endfunction
+
+function automatic string cycles_from(int cycles, string event_name);
+    if (cycles == 0)
+        return {"in the core cycle of ", event_name};
+    return $sformatf("%0d core cycle%s %s %s", cycles < 0 ? -cycles : cycles, pick(cycles == 1 || cycles == -1, "", "s"),
+                     pick(cycles < 0, "before", "after"), event_name);
+endfunction
+
+// Page writes and SWAP writes launched in pairs at the same phase and delay
+// are performed in the same core cycle. The page write's outcome places that
+// cycle against the boundary, and the SWAP must take that boundary only when
+// it is written in an earlier cycle, as the ordering table gives.
+task automatic test_swap_boundary();
+    bit [31:0]  page_one [0:255];
+    bit [31:0]  page_two [0:255];
+    bit         page_before [SWAP_LAUNCHES];
+    bit         swap_taken  [SWAP_LAUNCHES];
+    int         same;
+    int         misses;
+    string      first_miss;
+
+    generate_page(32'h3C3C_0101, page_one);
+    generate_page(32'hC3C3_0202, page_two);
+    page_two[0][23:0] = 24'h200_400;
+    if (300 + (2 * SWAP_LAUNCHES + 2) * TX_SUBCARRIERS > TX_DEPTH)
+        fail("swap_boundary: TX stimulus longer than its buffer");
+    generate_tx(2 * SWAP_LAUNCHES + 2, 300);
+    tx_expect_mode = EXPECT_MIRROR;
+    tx_valid_mode  = 0;
+    tx_ready_mode  = 0;
+    establish_granted(4'hF);
+
+    // Page one active, page two in the shadow
+    write_page(page_one);
+    request_swap();
+    start_tx(0, 300 + TX_SUBCARRIERS);
+    wait_tx_drained("first swap");
+    write_page(page_two);
+    check_shadow_page();
+
+    for (int k = 0; k < SWAP_LAUNCHES; k++) begin
+        page_launch_trial(SWAP_LAUNCH_FIRST + k, 1 + (k * 53) % (TX_PRBS - 1), page_before[k]);
+        swap_launch_trial(SWAP_LAUNCH_FIRST + k, swap_taken[k]);
+        $display("swap_boundary: delay %0d, page write %s, SWAP %s", SWAP_LAUNCH_FIRST + k,
+                 pick(page_before[k], "in the page swapped in", "in the new shadow page"),
+                 pick(swap_taken[k], "taken at this boundary", "waits for the next"));
+    end
+    start_tx(tx_pointer, tx_pointer + TX_SUBCARRIERS);
+    wait_tx_drained("symbol after the launches");
+    check_shadow_page();
+
+    // Boundary placed by the page writes
+    same = -1;
+    for (int k = 0; k < SWAP_LAUNCHES; k++) begin
+        if (k > 0 && page_before[k] < page_before[k - 1])
+            fail($sformatf("page write at delay %0d is after the boundary, one at delay %0d before it", SWAP_LAUNCH_FIRST + k, SWAP_LAUNCH_FIRST + k - 1));
+        if (k > 0 && swap_taken[k] < swap_taken[k - 1])
+            fail($sformatf("SWAP at delay %0d waits, one at delay %0d took the boundary", SWAP_LAUNCH_FIRST + k, SWAP_LAUNCH_FIRST + k - 1));
+        if (!page_before[k])
+            same = k;
+    end
+    if (same < 1 || same > SWAP_LAUNCHES - 2)
+        fail($sformatf("launches do not place a page write in the boundary's cycle with one on either side (index %0d)", same));
+
+    misses = 0;
+    $display("swap_boundary: core cycles counted from the symbol boundary that the page writes place");
+    for (int k = 0; k < SWAP_LAUNCHES; k++) begin
+        int     after;
+        bit     expected;
+        string  line;
+        after    = same - k;
+        expected = after < 0;
+        line     = $sformatf("SWAP %s %s, expected %s", cycles_from(after, "the symbol boundary"),
+                             pick(swap_taken[k], "took effect at that boundary", "waited for the next boundary"),
+                             pick(expected, "to take effect there", "to wait"));
+        $display("swap_boundary: %s%s", line, pick(swap_taken[k] == expected, "", " MISMATCH"));
+        if (swap_taken[k] != expected) begin
+            if (misses == 0)
+                first_miss = line;
+            misses++;
+        end
+    end
+    if (misses != 0)
+        fail($sformatf("%0d of %0d launched SWAP writes against the ordering table, first: %s (boundary placed by the page write of the same launch)",
+                       misses, SWAP_LAUNCHES, first_miss));
+    $display("swap_boundary: %0d SWAP writes from %0d cycles after to %0d before the boundary, as the ordering table gives",
+             SWAP_LAUNCHES, same, SWAP_LAUNCHES - 1 - same);
+endtask
+
+// ----------------------------------------------------------------------------
+// Commit against the window end
+// ----------------------------------------------------------------------------
+
+// Two settings of the map and thresholds. Set A maps bins 16s to 16s+15 to
+// subband s with thresholds of 0, so every subband is busy. Set B maps them
+// to subband s+1 modulo 4 with thresholds of all ones, so none is busy.
+// MAP0 (bins 0 to 7) is varied alone too, which gives four references.
+bit [35:0]  commit_reference [0:1][0:1][0:3];
+bit         commit_main;
+bit         commit_word0;
+int         commit_beat_base;
+
+function automatic bit [31:0] commit_map_word(bit set_b, int word);
+    bit [31:0] value;
+    value = 32'h0;
+    for (int field = 0; field < 8; field++) begin
+        int bin;
+        bin = 8 * word + field;
+        value[4 * field +: 4] = set_b ? 4'((bin / 16 + 1) % 4) : 4'(bin / 16);
+    end
+    return value;
+endfunction
+
+task automatic write_commit_set(bit main_b, bit word0_b);
+    void'(register_push(1'b1, ADDRESS_MAP, commit_map_word(word0_b, 0)));
+    for (int word = 1; word < 8; word++)
+        void'(register_push(1'b1, ADDRESS_MAP + 12'(word), commit_map_word(main_b, word)));
+    for (int subband = 0; subband < 4; subband++)
+        void'(register_push(1'b1, ADDRESS_THRESHOLD + 12'(subband), main_b ? 32'hFFFF_FFFF : 32'h0));
+    register_drain();
+endtask
+
+function automatic bit commit_window_is(bit [35:0] energy [0:3], bit [63:0] status, bit main_b, bit word0_b);
+    for (int subband = 0; subband < 4; subband++)
+        if (energy[subband] !== commit_reference[main_b][word0_b][subband])
+            return 1'b0;
+    return status[3:0] === (main_b ? 4'h0 : 4'hF) && !status[16];
+endfunction
+
+task automatic read_window_energy(string what, output bit [35:0] energy [0:3], output bit [63:0] status);
+    int beats;
+    beats  = beat_count;
+    status = last_status;
+    read_energy(energy);
+    if (beat_count != beats)
+        fail($sformatf("%s: next status beat came before ENERGY was read", what));
+endtask
+
+// Window w is stopped COMMIT_RESUME samples before its end and resumed so
+// that its last sample is accepted `delay` core cycles before the launch
+// cycle. The launched write is a COMMIT, or a MAP0 write with a COMMIT
+// already pending. Window w must use the old set and window w+1 exactly one
+// of the two sets that the write's order allows.
+task automatic commit_launch_trial(bit shadow_write, int delay, output bit early);
+    bit         main_b;
+    bit         word0_b;
+    int         window;
+    int         stop;
+    int         ticket;
+    longint     edge_ps;
+    longint     edge_cycle;
+    longint     write_first;
+    longint     write_last;
+    longint     last_bin;
+    bit [35:0]  energy [0:3];
+    bit [63:0]  status;
+    string      kind;
+
+    kind    = pick(shadow_write, "shadow write", "COMMIT");
+    main_b  = commit_main;
+    word0_b = commit_word0;
+    write_commit_set(!main_b, shadow_write ? word0_b : !word0_b);
+
+    window     = (sense_pointer + COMMIT_RESUME + 64) / REPEAT_WINDOW;
+    stop       = (window + 1) * REPEAT_WINDOW - COMMIT_RESUME;
+    sense_stop = stop;
+    wait (sense_pointer >= stop);
+    wait_beats(commit_beat_base + window, "window before a launched write");
+    if (shadow_write) begin
+        register_write(ADDRESS_COMMIT, 32'h1);
+        register_expect(ADDRESS_STATUS, 32'h0000_0008, 32'h0000_0008, "STATUS.commit_pending before a launched shadow write");
+    end else begin
+        register_expect(ADDRESS_STATUS, 32'h0000_0008, 32'h0, "STATUS.commit_pending before a launched COMMIT");
+    end
+
+    find_launch(delay + COMMIT_RESUME + LAUNCH_LEAD, edge_ps, edge_cycle);
+    fork
+        launch_write(edge_ps, shadow_write ? ADDRESS_MAP : ADDRESS_COMMIT,
+                     shadow_write ? commit_map_word(!word0_b, 0) : 32'h1, ticket);
+        begin
+            wait_until_cycle(edge_cycle - longint'(delay + COMMIT_RESUME));
+            sense_stop = 1 << 30;
+        end
+    join
+    register_wait(ticket);
+    check_launch(edge_cycle);
+    write_first = request_rise_cycle - 1;
+    write_last  = ack_rise_cycle;
+    wait (sense_pointer >= (window + 1) * REPEAT_WINDOW);
+    if (edge_cycle - window_end_last != longint'(delay))
+        fail($sformatf("window end accepted %0d cycles before the launch, %0d intended", edge_cycle - window_end_last, delay));
+
+    // Window w on the old set. Its last bin reaches the accumulators
+    // WINDOW_TO_STATUS cycles before its status beat, by the specification's
+    // latencies of the units after the FFT.
+    wait_beats(commit_beat_base + window + 1, "window of a launched write");
+    last_bin = last_status_cycle - WINDOW_TO_STATUS;
+    read_window_energy("window of a launched write", energy, status);
+    if (!commit_window_is(energy, status, main_b, word0_b))
+        fail($sformatf("window ended by a launched %s is not on the set before it, status %h", kind, status));
+
+    // Window w+1
+    wait_beats(commit_beat_base + window + 2, "window after a launched write");
+    read_window_energy("window after a launched write", energy, status);
+    if (commit_window_is(energy, status, !main_b, !word0_b))
+        early = 1'b1;
+    else if (commit_window_is(energy, status, shadow_write ? !main_b : main_b, word0_b))
+        early = 1'b0;
+    else
+        fail($sformatf("window after a launched %s matches neither allowed set, status %h, energies %h %h %h %h",
+                       kind, status, energy[0], energy[1], energy[2], energy[3]));
+    if (early && write_first >= last_bin + BOUNDARY_SLACK || !early && write_last < last_bin - BOUNDARY_SLACK)
+        fail($sformatf("%s between cycles %0d and %0d placed %s a window end near cycle %0d",
+                       kind, write_first, write_last, pick(early, "before", "at or after"), last_bin));
+
+    if (shadow_write) begin
+        register_expect(ADDRESS_MAP, 32'hFFFF_FFFF, commit_map_word(!word0_b, 0), "MAP0 after a launched shadow write");
+        commit_main  = !main_b;
+        commit_word0 = early ? !word0_b : word0_b;
+    end else begin
+        if (!early) begin
+            wait_beats(commit_beat_base + window + 3, "second window after a launched COMMIT");
+            read_window_energy("second window after a launched COMMIT", energy, status);
+            if (!commit_window_is(energy, status, !main_b, !word0_b))
+                fail($sformatf("COMMIT not taken at the window end after the one it missed, status %h", status));
+        end
+        commit_main  = !main_b;
+        commit_word0 = !word0_b;
+    end
+endtask
+
+// Shadow writes and COMMIT writes launched in pairs at the same phase and
+// delay are performed in the same core cycle. The shadow write's outcome
+// places that cycle against the window end, where the commit loads, and the
+// COMMIT must be taken there exactly when the shadow write is in the load.
+task automatic test_commit_boundary();
+    bit [31:0]  id;
+    int         settled;
+    bit [35:0]  energy [0:3];
+    bit [63:0]  status;
+    bit         write_early  [COMMIT_LAUNCHES];
+    bit         commit_early [COMMIT_LAUNCHES];
+    int         load;
+    int         misses;
+    string      first_miss;
+
+    register_read(ADDRESS_ID, id);
+    settled = int'(id[15:0]) / 2;
+    write_commit_set(1'b0, 1'b0);
+    register_write(ADDRESS_COMMIT, 32'h1);
+    commit_main  = 1'b0;
+    commit_word0 = 1'b0;
+
+    sense_source     = SOURCE_REPEAT;
+    sense_gap_mode   = GAP_NONE;
+    sense_pointer    = 0;
+    sense_stop       = 1 << 30;
+    sense_enable     = 1'b1;
+    commit_beat_base = beat_count;
+
+    // References, one settled window on each of (A, A), (A, B), (B, B), (B, A)
+    for (int window = settled - 1; window <= settled + 3; window++) begin
+        int combo;
+        wait_beats(commit_beat_base + window + 1, "commit references");
+        if (window >= settled) begin
+            combo = window - settled;
+            read_window_energy("commit references", energy, status);
+            if (status[16] || status[3:0] !== (combo >= 2 ? 4'h0 : 4'hF))
+                fail($sformatf("reference window %0d status %h", window, status));
+            for (int subband = 0; subband < 4; subband++)
+                commit_reference[combo >= 2][combo == 1 || combo == 2][subband] = energy[subband];
+        end
+        combo = window + 2 - settled;
+        if (combo >= 1 && combo <= 3) begin
+            write_commit_set(combo >= 2, combo == 1 || combo == 2);
+            register_write(ADDRESS_COMMIT, 32'h1);
+        end
+    end
+    commit_main  = 1'b1;
+    commit_word0 = 1'b0;
+    for (int one = 0; one < 4; one++)
+        for (int two = one + 1; two < 4; two++) begin
+            bit differ;
+            differ = 1'b0;
+            for (int subband = 0; subband < 4; subband++)
+                if (commit_reference[one / 2][one % 2][subband] != commit_reference[two / 2][two % 2][subband])
+                    differ = 1'b1;
+            if (!differ)
+                fail($sformatf("commit references %0d and %0d have equal energies", one, two));
+        end
+    for (int combo = 0; combo < 4; combo++)
+        $display("commit_boundary: reference set %s, MAP0 %s: %h %h %h %h", pick(combo / 2 == 1, "B", "A"), pick(combo % 2 == 1, "B", "A"),
+                 commit_reference[combo / 2][combo % 2][0], commit_reference[combo / 2][combo % 2][1],
+                 commit_reference[combo / 2][combo % 2][2], commit_reference[combo / 2][combo % 2][3]);
+
+    for (int k = 0; k < COMMIT_LAUNCHES; k++) begin
+        commit_launch_trial(1'b1, COMMIT_LAUNCH_FIRST + k, write_early[k]);
+        commit_launch_trial(1'b0, COMMIT_LAUNCH_FIRST + k, commit_early[k]);
+        $display("commit_boundary: delay %0d, shadow write %s, COMMIT %s", COMMIT_LAUNCH_FIRST + k,
+                 pick(write_early[k], "in the load", "left for the next commit"),
+                 pick(commit_early[k], "taken at this window end", "taken at the next"));
+    end
+    sense_stop = sense_pointer;
+    wait_cycles(4);
+    sense_enable = 1'b0;
+
+    // Window end placed by the shadow writes
+    load = -1;
+    for (int k = COMMIT_LAUNCHES - 1; k >= 0; k--) begin
+        if (k > 0 && write_early[k] > write_early[k - 1])
+            fail($sformatf("shadow write at delay %0d is in the load, one at delay %0d not", COMMIT_LAUNCH_FIRST + k, COMMIT_LAUNCH_FIRST + k - 1));
+        if (k > 0 && commit_early[k] > commit_early[k - 1])
+            fail($sformatf("COMMIT at delay %0d taken at its window end, one at delay %0d not", COMMIT_LAUNCH_FIRST + k, COMMIT_LAUNCH_FIRST + k - 1));
+        if (!write_early[k])
+            load = k;
+    end
+    if (load < 2 || load > COMMIT_LAUNCHES - 3)
+        fail($sformatf("launches do not place shadow writes two cycles on either side of the first bin (index %0d)", load));
+
+    // The window end is the cycle of the last bin, so the first bin follows it
+    misses = 0;
+    $display("commit_boundary: core cycles counted from the first bin, one after the window end that the shadow writes place");
+    for (int k = 0; k < COMMIT_LAUNCHES; k++) begin
+        int     after;
+        bit     expected;
+        string  line;
+        after    = k - load - 1;
+        expected = k < load;
+        line     = $sformatf("COMMIT %s %s, expected %s", cycles_from(after, "the first bin"),
+                             pick(commit_early[k], "taken for that window", "taken for the window after"),
+                             pick(expected, "that window", "the window after"));
+        $display("commit_boundary: %s%s", line, pick(commit_early[k] == expected, "", " MISMATCH"));
+        if (commit_early[k] != expected) begin
+            if (misses == 0)
+                first_miss = line;
+            misses++;
+        end
+    end
+    if (misses != 0)
+        fail($sformatf("%0d of %0d launched COMMIT writes against the ordering table, first: %s (window end placed by the shadow write of the same launch)",
+                       misses, COMMIT_LAUNCHES, first_miss));
+    $display("commit_boundary: %0d COMMIT writes from %0d cycles before to %0d after the first bin, as the ordering table gives",
+             COMMIT_LAUNCHES, load + 1, COMMIT_LAUNCHES - 2 - load);
+endtask
+
+// ----------------------------------------------------------------------------
+// Shift and reset
+// ----------------------------------------------------------------------------
+
+task automatic enter_shift_clocks();
+    shift_clocks = 1'b1;
+    wait (core_clock_held && reg_clock_held);
+endtask
+
+task automatic leave_shift_clocks();
+    shift_clocks = 1'b0;
+    wait (!core_clock_held && !reg_clock_held);
+endtask
+
+// Traffic stops in mid-window, a pattern is shifted in through every chain
+// with both resets released, and function mode returns with a reset of both
+// domains. The flops hold chain contents after the shift, so no output is
+// judged until that reset is asserted.
+task automatic test_shift_reset();
+    bit [31:0]  page_one [0:255];
+    bit [31:0]  pattern;
+    bit [11:0]  scan_previous;
+    int         scan_changes;
+
+    // Traffic before the shift
+    generate_page(32'h5CA1_AB1E, page_one);
+    generate_tx(4, 300);
+    tx_expect_mode = EXPECT_MIRROR;
+    tx_check       = 1'b0;
+    write_page(page_one);
+    request_swap();
+    start_tx(0, tx_length);
+    load_sense_case("workload");
+    issue_writes(0, 1'b1);
+    case_beat_base = beat_count;
+    case_active    = 1'b1;
+    sense_source   = SOURCE_FILE;
+    sense_gap_mode = GAP_NONE;
+    sense_pointer  = 0;
+    sense_stop     = sense_length;
+    sense_enable   = 1'b1;
+    for (int beat = 1; beat <= 2; beat++) begin
+        wait_beats(case_beat_base + beat, "workload before the shift");
+        issue_writes(beat, 1'b0);
+        check_energy(beat - 1);
+    end
+    while (sense_pointer % SYMBOL_SAMPLES != 300)
+        @(posedge clk_core);
+    sense_stop = sense_pointer;
+    tx_stop    = tx_pointer;
+    register_drain();
+    wait_cycles(8);
+    case_active = 1'b0;
+    $display("shift_reset: traffic stopped at sample %0d and subcarrier %0d", sense_pointer, tx_pointer);
+
+    // Shift, scan inputs changing 2 ns after each rising edge
+    monitors_armed = 1'b0;
+    enter_shift_clocks();
+    scan_en       = 1'b1;
+    test_mode     = 1'b1;
+    pattern       = 32'h6A09_E667;
+    scan_changes  = 0;
+    scan_previous = scan_out;
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+        #(SHIFT_PERIOD_NS / 2.0);
+        clk_core = 1'b1;
+        clk_reg  = 1'b1;
+        #2.0;
+        scan_in = pattern[11:0];
+        pattern = lfsr_step(pattern);
+        #(SHIFT_PERIOD_NS / 2.0 - 2.0);
+        clk_core = 1'b0;
+        clk_reg  = 1'b0;
+        if (scan_out != scan_previous)
+            scan_changes++;
+        scan_previous = scan_out;
+    end
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = 12'h000;
+    #(SHIFT_PERIOD_NS / 2.0);
+    leave_shift_clocks();
+    $display("shift_reset: %0d shift cycles of %.1f ns, scan_out changed in %0d", SHIFT_CYCLES, SHIFT_PERIOD_NS, scan_changes);
+
+    // Reset of both domains in function mode
+    core_reset_assert(0.4);
+    rst_reg_n      = 1'b0;
+    monitors_armed = 1'b1;
+    tx_expected_queue.delete();
+    tx_check = 1'b1;
+    wait_cycles(24);
+    #(period_ns * 0.31);
+    rst_reg_n = 1'b1;
+    wait_cycles(3);
+    core_reset_release(0.57);
+    wait_cycles(3);
+    core_in_reset = 1'b0;
+
+    register_expect(ADDRESS_ID, 32'hFFFF_0000, ID_BASE, "ID after shift and reset");
+    register_expect(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after shift and reset");
+    register_expect(ADDRESS_CONFIG, 32'hFFFF_FFFF, CONFIG_RESET, "ACCESS_CONFIG after shift and reset");
+    register_expect(12'h004, 32'hFFFF_FFFF, 32'h0000_ACE1, "LFSR_SEED after shift and reset");
+    for (int word = 0; word < 8; word++)
+        register_expect(ADDRESS_MAP + 12'(word), 32'hFFFF_FFFF, 32'h7777_7777, "MAP after shift and reset");
+    for (int subband = 0; subband < 4; subband++)
+        register_expect(ADDRESS_THRESHOLD + 12'(subband), 32'hFFFF_FFFF, 32'h0, "THRESHOLD after shift and reset");
+    for (int word = 0; word < 8; word++)
+        register_expect(ADDRESS_ENERGY + 12'(word), 32'hFFFF_FFFF, 32'h0, "ENERGY after shift and reset");
+    for (int subband = 0; subband < 4; subband++)
+        register_expect(ADDRESS_STATE + 12'(subband), 32'h0000_0003, 32'h0, "ACCESS_STATE after shift and reset");
+
+    // First window onwards, bit-exact
+    run_sense_case("workload", GAP_NONE, 1'b0);
+
+    // Zero TX gain until a page is swapped in
+    generate_tx(1, 300);
+    tx_nonzero_count = 0;
+    start_tx(0, tx_length);
+    wait_tx_drained("TX after shift and reset");
+    if (tx_nonzero_count != 0)
+        fail("TX output not zero after shift and reset with no page swapped in");
+    $display("shift_reset: registers at reset values, workload bit-exact from its first window, TX zero");
+endtask
+
+// ----------------------------------------------------------------------------
 // Run selection
 // ----------------------------------------------------------------------------
 
+// A run may name a second test with +then=NAME. It follows from a reset of
+// both domains, so that the sign-off bench stays within its twelve runs.
+task automatic clear_bench_state();
+    sense_source         = SOURCE_FILE;
+    sense_gap_mode       = GAP_NONE;
+    sense_enable         = 1'b0;
+    sense_pointer        = 0;
+    sense_stop           = 0;
+    sense_accepted       = 0;
+    sense_stall_cycles   = 0;
+    sense_low_cycles     = 0;
+    sense_first_cycle    = -1;
+    sense_last_cycle     = -1;
+    window_ends          = 0;
+    framing_events       = 0;
+    case_active          = 1'b0;
+    case_beat_base       = 0;
+    beat_count           = 0;
+    last_status          = 64'h0;
+    granted_now          = 4'h0;
+    tx_expect_mode       = EXPECT_MIRROR;
+    tx_enable            = 1'b0;
+    tx_pointer           = 0;
+    tx_stop              = 0;
+    tx_valid_mode        = 0;
+    tx_ready_mode        = 0;
+    tx_in_count          = 0;
+    tx_out_count         = 0;
+    tx_nonzero_count     = 0;
+    tx_mirror_mismatches = 0;
+    tx_check             = 1'b1;
+    out_position         = 0;
+    for (int k = 0; k < 12; k++)
+        held_positions[k] = 0;
+    for (int page = 0; page < 2; page++)
+        page_known[page] = 1'b0;
+    tx_expected_queue.delete();
+    launch_seen          = 1'b0;
+    boundary_launch_seen = 1'b0;
+endtask
+
+task automatic restart_bench();
+    register_drain();
+    sense_enable = 1'b0;
+    tx_enable    = 1'b0;
+    wait_cycles(8);
+    wait_tx_drained("end of the first test");
+    core_reset_assert(0.45);
+    rst_reg_n = 1'b0;
+    clear_bench_state();
+    wait_cycles(24);
+    #(period_ns * 0.31);
+    rst_reg_n = 1'b1;
+    wait_cycles(3);
+    core_reset_release(0.57);
+    wait_cycles(3);
+    core_in_reset = 1'b0;
+    register_expect(ADDRESS_ID, 32'hFFFF_0000, ID_BASE, "ID after the reset between tests");
+endtask
+
+task automatic run_test(string name);
+    test_name = name;
+    case (name)
+        "workload":        begin watchdog_cycles = core_cycle + 100000; test_workload(GAP_NONE);    end
+        "load925":         begin watchdog_cycles = core_cycle + 100000; test_workload(GAP_LOAD925); end
+        "framing":         begin watchdog_cycles = core_cycle + 100000; test_framing();             end
+        "access":          begin watchdog_cycles = core_cycle + 100000; test_access();              end
+        "commit":          begin watchdog_cycles = core_cycle + 100000; test_commit();              end
+        "saturation":      begin watchdog_cycles = core_cycle + 100000; test_saturation();          end
+        "reset_reg":       begin watchdog_cycles = core_cycle + 100000; test_reset_reg();           end
+        "reset_core":      begin watchdog_cycles = core_cycle + 200000; test_reset_core();          end
+        "txstall":         begin watchdog_cycles = core_cycle + 200000; test_txstall();             end
+        "swap":            begin watchdog_cycles = core_cycle + 200000; test_swap();                end
+        "bins":            begin watchdog_cycles = core_cycle + 100000; test_bins();                end
+        "txframing":       begin watchdog_cycles = core_cycle + 100000; test_txframing();           end
+        "swap_boundary":   begin watchdog_cycles = core_cycle + 200000; test_swap_boundary();       end
+        "commit_boundary": begin watchdog_cycles = core_cycle + 200000; test_commit_boundary();     end
+        "shift_reset":     begin watchdog_cycles = core_cycle + 100000; test_shift_reset();         end
+        default:           fail({"unknown test ", name});
+    endcase
+    wait_cycles(50);
+    if (tx_expected_queue.size() != 0)
+        fail($sformatf("%0d TX beats never left", tx_expected_queue.size()));
+endtask
+
 initial begin
+    string then_name;
     core_in_reset = 1'b1;
     rst_core_n    = 1'b0;
     rst_reg_n     = 1'b0;
     #0.01;
     start_bench();
-    case (test_name)
-        "workload":   begin watchdog_cycles = 100000; test_workload(GAP_NONE);    end
-        "load925":    begin watchdog_cycles = 100000; test_workload(GAP_LOAD925); end
-        "framing":    begin watchdog_cycles = 100000; test_framing();             end
-        "access":     begin watchdog_cycles = 100000; test_access();              end
-        "commit":     begin watchdog_cycles = 100000; test_commit();              end
-        "saturation": begin watchdog_cycles = 100000; test_saturation();          end
-        "reset_reg":  begin watchdog_cycles = 100000; test_reset_reg();           end
-        "reset_core": begin watchdog_cycles = 200000; test_reset_core();          end
-        "txstall":    begin watchdog_cycles = 200000; test_txstall();             end
-        "swap":       begin watchdog_cycles = 200000; test_swap();                end
-        "bins":       begin watchdog_cycles = 100000; test_bins();                end
-        "txframing":  begin watchdog_cycles = 100000; test_txframing();           end
-        default:      fail({"unknown test ", test_name});
-    endcase
-    wait_cycles(50);
-    if (tx_expected_queue.size() != 0)
-        fail($sformatf("%0d TX beats never left", tx_expected_queue.size()));
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+        restart_bench();
+        run_test(then_name);
+    end
     $display("BENCH PASS");
     $finish;
 end
