@@ -221,6 +221,18 @@ dict for {name pins} $pins_after {
 
 global_route -end_incremental
 
+# The routed database keeps a guide for every net, and track assignment lays
+# new wires for each net with a guide. Only the nets that lost their wires
+# keep their guides, so that the kept wires are not laid twice.
+set guides_cleared 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr guides_cleared
+  }
+}
+puts "eco: $rerouted nets to route, guides cleared on $guides_cleared routed nets"
+
 # ----------------------------------------------------------------------------
 # Route and fill
 # ----------------------------------------------------------------------------
@@ -266,6 +278,7 @@ puts $report [format "cells_added                %d" [expr {[llength [$block get
 puts $report [format "port_buffers               %d" [llength $port_buffers]]
 puts $report [format "vias_narrowed              %d" [llength $narrowed]]
 puts $report [format "nets_rerouted              %d" $rerouted]
+puts $report [format "nets_kept                  %d" $guides_cleared]
 puts $report [format "router_violations          %d" $violations]
 puts $report [format "setup_wns_slow_ps          %.1f -> %.1f" [lindex $start_figures 0] [lindex $end_figures 0]]
 puts $report [format "setup_tns_slow_ps          %.1f -> %.1f" [lindex $start_figures 1] [lindex $end_figures 1]]

@@ -92,16 +92,23 @@ endgenerate
 // Pulses to the datapath
 // ----------------------------------------------------------------------------
 
+// SWAP takes two stages to tx_mask, as a page access does, so that a SWAP
+// and a page write performed in one cycle meet a symbol boundary together.
+// With one stage the SWAP took a boundary that the write missed.
+reg swap_write;
+
 always @(posedge clock) begin
     if (!reset_n) begin
         command_write  <= 1'b0;
         seed_write     <= 1'b0;
+        swap_write     <= 1'b0;
         swap_request   <= 1'b0;
         commit_pending <= 1'b0;
     end else begin
         command_write  <= write & (bus_address == ADDRESS_ACCESS_COMMAND);
         seed_write     <= write_seed;
-        swap_request   <= write & (bus_address == ADDRESS_SWAP) & bus_write_data[0];
+        swap_write     <= write & (bus_address == ADDRESS_SWAP) & bus_write_data[0];
+        swap_request   <= swap_write;
         commit_pending <= (commit_pending & ~commit_taken) | (write & (bus_address == ADDRESS_COMMIT) & bus_write_data[0]);
     end
 end
