@@ -20,11 +20,12 @@ The block is one flat level, ``kinneret_lbt``, hardened on ASAP7 with eight
 SRAM macros. The SoC holds two instances, one per carrier. The top-level
 parameter ``TAPS`` (taps per branch, 6 to 10) sets the size of the filter.
 
-The RTL is frozen at commit ef9de3e, with ``TAPS`` at 6. The first sign-off
-run (run 05) called for no RTL change, since every function, logic and
-crossing check passed and each of its misses lies in the layout. A later
-change to the RTL needs a reason from a report, a review finding or a failing
-test.
+The RTL is frozen at commit b824a0c, with ``TAPS`` at 6. It was first frozen
+at ef9de3e, and the first sign-off run (run 05) called for no change. The
+bench's ``swap_boundary`` run then failed on that RTL, since a ``SWAP`` and a
+page write performed in one core cycle met the symbol boundary a cycle apart,
+and b824a0c gives the ``SWAP`` pulse a second register stage. A later change
+to the RTL needs a reason from a report, a review finding or a failing test.
 
 The main figures of the block follow.
 
