@@ -152,7 +152,6 @@ export FINAL_SPEF    = $(BUILD)/final.spef
 
 final: $(BUILD)/final.odb
 gds:   $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(BUILD)/final_slow.lib $(BUILD)/final_fast.lib
 
 $(STAMPS)/final.sha256: $(FINAL_SOURCE) flow/final.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(FINAL_SETTINGS) FINAL_SOURCE,openroad -version)
@@ -161,17 +160,6 @@ $(BUILD)/final.odb: $(STAMPS)/final.sha256
 	$(call openroad_stage,final,$(FINAL_SOURCE))
 
 $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_LEF) $(FINAL_SDC) $(FINAL_SPEF): $(BUILD)/final.odb
-
-# One corner a session, so that each view has its own corner's delays
-$(BUILD)/final_slow.lib: $(BUILD)/final.odb flow/timing_model.tcl
-	CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" INPUT_DB=$< OUTPUT_LIB=$@ \
-	    openroad -exit -no_init -threads $(THREADS) flow/timing_model.tcl 2>&1 | tee $(LOGS)/final_slow_lib.log
-	@test -s $@
-
-$(BUILD)/final_fast.lib: $(BUILD)/final.odb flow/timing_model.tcl
-	CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" INPUT_DB=$< OUTPUT_LIB=$@ \
-	    openroad -exit -no_init -threads $(THREADS) flow/timing_model.tcl 2>&1 | tee $(LOGS)/final_fast_lib.log
-	@test -s $@
 
 $(WORK_DIR)/klayout.lyt: $(KLAYOUT_TECH_FILE)
 	@mkdir -p $(@D)
@@ -185,6 +173,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(WORK_DIR)/klayout.lyt
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(WORK_DIR)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
 	@test -s $@
+
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
