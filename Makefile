@@ -204,7 +204,7 @@ ci-function:
 # The layout checks read the database from global placement, the first with
 # the scan chains stitched
 ci-layout: $(BUILD)/5_global_place.odb
-	INPUT_DB=$(BUILD)/5_global_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
+	PLACEMENT=global INPUT_DB=$(BUILD)/5_global_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
 	    LIMITS_FILE=signoff/$(DESIGN).limits.toml openroad -exit -no_init scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS)/check_floorplan.rpt
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out build/signoff/early -j $(THREADS)

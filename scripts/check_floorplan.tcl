@@ -11,6 +11,10 @@ foreach name {INPUT_DB NETLIST SETTINGS_FILE LIMITS_FILE} {
   }
 }
 
+if {![info exists ::env(PLACEMENT)] || $::env(PLACEMENT) ni {global legal}} {
+  error "check_floorplan: PLACEMENT must be global or legal"
+}
+
 set failures 0
 proc check {item passed measured target} {
   global failures
@@ -176,13 +180,26 @@ set covers [expr {[um $lx] <= 0.60 * $die_width - $side / 2 && [um $ux] >= 0.60 
                   [um $ly] <= 0.45 * $die_height - $side / 2 && [um $uy] >= 0.45 * $die_height + $side / 2}]
 check keepout_covers_square $covers [format "side %.3f um" $side] "whole 6% square inside"
 
+# Global placement is not legal and lets movable cells overlap the square,
+# which detailed placement then clears, so there only fixed cells are judged
+set legal [expr {$::env(PLACEMENT) eq "legal"}]
 set inside_cells {}
+set inside_movable 0
 foreach inst [$block getInsts] {
   if {[overlaps [$inst getBBox] $lx $ly $ux $uy]} {
-    lappend inside_cells [$inst getName]
+    if {$legal || [$inst isFixed]} {
+      lappend inside_cells [$inst getName]
+    } else {
+      incr inside_movable
+    }
   }
 }
-check keepout_cells [expr {[llength $inside_cells] == 0}] "[llength $inside_cells] instances inside" "none"
+if {$legal} {
+  check keepout_cells [expr {[llength $inside_cells] == 0}] "[llength $inside_cells] instances inside" "none"
+} else {
+  check keepout_fixed_cells [expr {[llength $inside_cells] == 0}] "[llength $inside_cells] instances inside" "none"
+  puts "check_floorplan: not judged keepout_cells: $inside_movable movable cells overlap the square before legalization"
+}
 
 set inside_rows 0
 foreach row [$block getRows] {
