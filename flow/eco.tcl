@@ -4,7 +4,7 @@
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
               SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-              MIN_CLK_ROUTING_LAYER DETAIL_ROUTE_ITERATIONS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
+              MIN_CLK_ROUTING_LAYER ECO_ROUTE_STEPS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
               M7_MAX_WIDTH ECO_EDITS} {
   if {![info exists ::env($name)] || ($::env($name) eq "" && $name ne "ECO_EDITS")} {
     error "eco: $name is not set (flow/settings.mk or the environment)"
@@ -221,17 +221,13 @@ dict for {name pins} $pins_after {
 
 global_route -end_incremental
 
-# The routed database keeps a guide for every net, and track assignment lays
-# new wires for each net with a guide. Only the nets that lost their wires
-# keep their guides, so that the kept wires are not laid twice.
-set guides_cleared 0
+set kept 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr guides_cleared
+  if {[$net getWire] ne "NULL"} {
+    incr kept
   }
 }
-puts "eco: $rerouted nets to route, guides cleared on $guides_cleared routed nets"
+puts "eco: $rerouted nets to route, $kept routed nets kept"
 
 # ----------------------------------------------------------------------------
 # Route and fill
@@ -241,13 +237,30 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
+# The router's own schedule rips up every net in its first pass. Here the
+# first pass is incremental (rip-up mode 3), which on a small block routed
+# only the open nets round the kept wires, and the later passes (mode 0) mend
+# markers only. Every net keeps its guide, so that a repair pass may move a
+# kept net that blocks a new one. On this block the first pass still meets
+# about 600,000 markers (run 10), for a cause not yet found.
 set drc_report $::env(REPORT_DIR)/eco_drc.rpt
 detailed_route \
   -output_drc $drc_report \
   -output_maze $::env(WORK_DIR)/eco_maze.log \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
-  -drc_report_iter_step 1 \
+  -single_step_dr \
   -verbose 1
+
+#            size  offset  maze  drc  marker  fixed  decay  ripup  guide
+drt::step_dr 7     0       3     8    32      8      0.95   3      1
+set steps 1
+set offsets {-2 -5 -1 -3 -4 -6}
+while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
+  set offset [lindex $offsets [expr {($steps - 1) % [llength $offsets]}]]
+  drt::step_dr 7 $offset 3 8 32 8 0.95 0 1
+  incr steps
+  puts "eco: routing step $steps, [detailed_route_num_drvs] violations"
+}
+drt::step_end
 
 set violations 0
 if {[file exists $drc_report]} {
@@ -278,7 +291,8 @@ puts $report [format "cells_added                %d" [expr {[llength [$block get
 puts $report [format "port_buffers               %d" [llength $port_buffers]]
 puts $report [format "vias_narrowed              %d" [llength $narrowed]]
 puts $report [format "nets_rerouted              %d" $rerouted]
-puts $report [format "nets_kept                  %d" $guides_cleared]
+puts $report [format "nets_kept                  %d" $kept]
+puts $report [format "routing_steps              %d" $steps]
 puts $report [format "router_violations          %d" $violations]
 puts $report [format "setup_wns_slow_ps          %.1f -> %.1f" [lindex $start_figures 0] [lindex $end_figures 0]]
 puts $report [format "setup_tns_slow_ps          %.1f -> %.1f" [lindex $start_figures 1] [lindex $end_figures 1]]

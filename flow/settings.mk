@@ -188,9 +188,10 @@ GDS_SETTINGS             = KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 # ECO
 # ----------------------------------------------------------------------------
 
-# Hold margin in ps against the routed extraction, for the few picoseconds
-# that sign-off's own extraction differs by
-export ECO_HOLD_MARGIN   = 5
+# Hold margin in ps against the routed extraction. Run 08 kept 7.2 ps at FF
+# after repair to 15 ps at the tree, and a flat top can read a block's hold
+# a few picoseconds worse than the block alone.
+export ECO_HOLD_MARGIN   = 10
 
 # Clock roots, and the test ports that every mode holds by case analysis
 export PORT_BUFFER_EXEMPT = clk_core clk_reg scan_en test_mode
@@ -198,4 +199,7 @@ export PORT_BUFFER_EXEMPT = clk_core clk_reg scan_en test_mode
 # Edits that the stage makes. An empty list is the control run.
 export ECO_EDITS        ?= vias ports hold
 
-ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+# Routing passes at most, the incremental first pass included
+export ECO_ROUTE_STEPS   = 16
+
+ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES
