@@ -8,9 +8,12 @@ built tree in run 04, whose hold is at the FF corner. Runs 02 to 04 include
 28 ps of setup uncertainty and 5% derates, and run 00 includes neither. Runs
 05 and 06 are the sign-off command's figures on the routed design with
 extracted parasitics, and their DRC column counts the deck's markers beyond
-those of stock blocks, with the router's own count after it. Runs 00 to 02
-used the RTL of the commit named and flow scripts from before their first
-commit, and runs 03 to 07 used the commit named for both.
+those of stock blocks, with the router's own count after it. Runs 08 and 09
+are also sign-off runs, each made by one ``make signoff`` from a clean
+checkout. Runs 00 to 02 used the RTL of the commit named and flow scripts
+from before their first commit, and runs 03 to 09 used the commit named for
+both. Run 10 used the ECO stage of the commit named and of later commits,
+as its record says.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -23,6 +26,9 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 05     sign-off, routed       521fadf       +36.1       0         −2.8      0            150 and 3    13,565
 06     sign-off, banks apart  3311029       +37.5       0         +0.7      0            145 and 0    13,577
 07     ECO trials             a9c1dc9       not routed  --        --        --           --           --
+08     sign-off, fixes        6e591fe       +45.9       0         +7.2      0            0 and 0      13,619
+09     sign-off, SWAP stage   b824a0c       +46.2       0         +2.9      0            0 and 0      13,625
+10     ECO routing trials     6e591fe       not routed  --        --        --           --           --
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
