@@ -86,7 +86,7 @@ tree, which the changed netlist sent a different way, and neither was seen
 in run 08.
 
 Slew. All 29 pins over the limit at SS are loads of one net, driven by a
-placement repair buffer (``place1549``, BUFx10) with 76 loads over 37 µm
+placement repair buffer (``place1549``, BUFx10) with 75 loads over 37 µm
 south of the keep-out. The worst reaches 325.9 ps at SS and 346.2 ps at FF,
 against 320 ps. Placement repair judged it against estimated wires with no
 margin, and no stage repairs after global route.
