@@ -221,13 +221,20 @@ dict for {name pins} $pins_after {
 
 global_route -end_incremental
 
+# Track assignment lays new wires for every net with a guide, 430,000 of
+# them on this block when the routed database kept all its guides (run 10).
+# So only the nets that lost their wires keep their guides, and the clock
+# nets with a non-default rule, whose tapered pin vias the router reads back
+# at full rule spacing and can mend only along a guide.
 set kept 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr kept
+  if {[$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
   }
+  $net clearGuides
+  incr kept
 }
-puts "eco: $rerouted nets to route, $kept routed nets kept"
+puts "eco: $rerouted nets to route, guides cleared on $kept routed nets"
 
 # ----------------------------------------------------------------------------
 # Route and fill
@@ -237,12 +244,10 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# The router's own schedule rips up every net in its first pass. Here the
-# first pass is incremental (rip-up mode 3), which on a small block routed
-# only the open nets round the kept wires, and the later passes (mode 0) mend
-# markers only. Every net keeps its guide, so that a repair pass may move a
-# kept net that blocks a new one. On this block the first pass still meets
-# about 600,000 markers (run 10), for a cause not yet found.
+# The router's own schedule rips up every net in its first pass, which lays
+# the open nets across the kept wires. Here the first pass is incremental
+# (rip-up mode 3), which routes only the open nets round the kept wires, and
+# the later passes (mode 0) mend markers only.
 set drc_report $::env(REPORT_DIR)/eco_drc.rpt
 detailed_route \
   -output_drc $drc_report \

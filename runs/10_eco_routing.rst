@@ -62,42 +62,50 @@ markers. With every guide kept, seven hold buffers routed to 0 violations in
 47 s, twenty in 53 s, and the control in 40 s, with all but a few kept nets'
 wires unchanged.
 
-Trial on the block
-==================
+Trials on the block
+===================
 
-The ECO stage now keeps every guide, and routes in single steps, an
-incremental first pass followed by repair passes until no violation is left
-or ``ECO_ROUTE_STEPS`` passes have run. It was run on run 08's routed
-database with its three edits and a hold margin of 10 ps. The vias were
-already narrow, no port lacked a buffer, and hold repair added four
-buffers, so eight nets lost their wires and 63,379 kept theirs::
+The first pass was then made incremental (rip-up mode 3), with the later
+passes in mode 0, and tried on run 08's routed database with the stage's
+three edits and a hold margin of 10 ps. The vias were already narrow, no
+port lacked a buffer, and hold repair added four buffers, so eight nets
+lost their wires and 63,379 kept theirs::
 
     eco: routed, setup WNS 45.9 TNS 0.0 ps (slow), hold WNS 7.2 TNS 0.0 ps (fast)
     eco: via6_7_1600_288_3_3_114_114 3 to 3 columns, 0.516 um on M7
     eco: 0 port buffers:
     [INFO RSZ-0032] Inserted 4 hold buffers.
     eco: 8 nets to route, 63379 routed nets kept
-        Completing 20% with 0 violations.
-        Completing 30% with 602165 violations.
 
-The incremental pass met the same count as the default schedule, so on this
-block the rip-up mode is not the cause either. The run was stopped there.
+With every guide kept, track assignment laid 252,906 vertical and 176,074
+horizontal wires, one set for every net, and the first pass ended with
+1,523,224 violations after 18 minutes at 24 GB, with 483 nets reported
+broken (``checkConnectivity break``). The router then stopped with a
+segmentation fault before it wrote its markers. A last trial kept the
+guides only of the eight open nets and of the 45 clock nets with a
+non-default rule. Track assignment then laid 746 wires, and the first pass
+still met exactly the same count::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 602165 violations.
 
 Outcome
 =======
 
-Three changes, each with its reason, have not made the stage converge on
-this block: keeping the edits out (control), clearing the guides of kept
-nets, and an incremental first pass. The count appears in the same part of
-the first pass every time and is the same to within 1%, whatever the edits.
-The small block does not show it, so its cause is still open. The stage
-stays in the flow with the single-step schedule, which converges on the
-small block, and ``make signoff`` does not run it. The last violations of a
-run are therefore still mended at their source and by a new run.
+Five trials on the block, each changing one thing with its reason, have not
+made the stage converge: the edits left out (control), the guides of kept
+nets cleared, an incremental first pass with all guides, and with the
+guides of the open and clock nets only. The count appears in the same part
+of the first pass every time and does not depend on the edits, the guides or
+the rip-up mode, while the read-back routing is nearly clean by the router's
+own check. The small block does not show it, so its cause is still open.
+The stage stays in the flow with the single-step schedule and the guides of
+the open and clock nets, which converges on the small block, and ``make
+signoff`` does not run it. The last violations of a run are therefore still
+mended at their source and by a new run.
 
 Unchecked
 =========
 
 The router's markers of the first pass on the block were not read, since
-no trial reached the end of that pass, which writes them. A trial that ends
-the pass after the first step would give them.
+no trial reached the point where they are written.
