@@ -33,7 +33,9 @@ there, as its memory reached 23 GB beside a running detailed route.
 
 ``drt::check_drc`` on the unchanged routed database, over a band 15 µm high,
 gave 81 markers (55 ``Lef58EolKeepOut`` on M2 beside the M2 rails), where
-the router had ended at 0. With the fill removed and placed again the result
+the router had ended at 0. Over the whole die of run 08 it gave 691 (463
+``Lef58EolKeepOut``, 125 metal spacing, 54 corner spacing, 35 end of line
+spacing and 14 minimum width, 426 of them on M2). With the fill removed and placed again the result
 was the same, so neither the read-back routing nor the fill explains the
 count.
 
