@@ -239,8 +239,8 @@ Figure (run 09)                           SS            TT            FF
 The spread is the difference between the earliest and the latest arrival at
 a register. The worst port register is the largest distance from the mean
 among the 218 registers that ``clk_core`` ports meet, against a limit of 5%
-of the period (47.05 ps). At SS eight of them, the TX input registers behind
-the datapath clock gate, exceed it (section 11). The 80 port registers of
+of the period (47.05 ps). At SS eight of them, TX input registers on late leaves
+of the register tree, exceed it (section 11). The 80 port registers of
 ``clk_reg`` stay within 3.6 ps of their mean at SS. The ``clk_core`` slew is
 at most 41.6 ps at TT (run 09). Timing inside the block allows 28 ps of setup
 and 8 ps of hold uncertainty and derates of 5% on cells and nets, 10% on the
@@ -633,8 +633,8 @@ and the last concerns the SoC.
        with the hand-off SDC, its worst path has 220.3 ps of setup slack at
        SS.
    * - ``clk_core`` port skew
-     - 53.4 ps at SS against 47.05 ps. 8 of the 218 port registers, the TX
-       input registers behind the datapath clock gate, exceed it. The latest,
+     - 53.4 ps at SS against 47.05 ps. 8 of the 218 port registers, TX input
+       registers on late leaves of the register tree, exceed it. The latest,
        ``u_tx_mask.input_entry_0[10]``, has its clock at 338 ps at SS
        against a mean of 284.5 ps. The ``txin_*`` budgets are met with this
        arrival, but the SoC's budgets assume every port register within 5%

@@ -92,16 +92,17 @@ against 320 ps. Placement repair judged it against estimated wires with no
 margin, and no stage repairs after global route.
 
 Port skew. The tree's flop skew at SS grew from 57.7 to 98.9 ps. The
-``tx_mask`` entry registers behind the datapath clock gate take the TX input
-and count as port registers, and eight of them are clocked up to 338 ps
-against the mean of 284.5 ps over the 218 port registers. The limit is 5% of
-the period. The same branch holds the worst hold paths at FF (+2.9 ps, from
-``buffer_entry_1`` to ``result_beat``).
+``tx_mask`` entry registers take the TX input and count as port registers.
+They hang on leaves of the ungated register tree, and eight of them are
+clocked up to 338 ps against the mean of 284.5 ps over the 218 port
+registers. The limit is 5% of the period. The worst hold paths at FF
+(+2.9 ps) are scan links from ``buffer_entry_1`` into ``result_beat``,
+whose clock comes through the datapath clock gate.
 
 Both stand in ``signoff/pending`` with their figures. The fixes belong to
 their stages: a slew margin in placement repair and a repair after global
-route for the first, and balancing of the gated ``tx_mask`` branch against
-the free one at the tree for the second. The two rows of run 06 that no
+route for the first, and a tighter tree at the port registers, whose late
+leaves feed the TX entry registers, for the second. The two rows of run 06 that no
 longer cover a miss were taken out.
 
 Unchecked
