@@ -94,10 +94,10 @@ still met exactly the same count::
 Outcome
 =======
 
-Five trials on the block, each changing one thing with its reason, have not
-made the stage converge: the edits left out (control), the guides of kept
-nets cleared, an incremental first pass with all guides, and with the
-guides of the open and clock nets only. The count appears in the same part
+Four changes on the block, each with its reason, have not made the stage
+converge: the edits left out (control), the guides of kept nets cleared, an
+incremental first pass with all guides, and the same pass with the guides
+of the open and clock nets only. The count appears in the same part
 of the first pass every time and does not depend on the edits, the guides or
 the rip-up mode, while the read-back routing is nearly clean by the router's
 own check. The small block does not show it, so its cause is still open.
