@@ -70,7 +70,7 @@ $(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(SDC_F
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
 
 $(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(SDC_FILES) FORCE
-	$(call content_stamp,$(PLATFORM_SETTINGS) $(PLACE_SETTINGS),openroad -version)
+	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_PLACE_SETTINGS),openroad -version)
 
 $(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(CTS_SETTINGS),openroad -version)
@@ -231,10 +231,13 @@ clean:
 # give, and the target fails if any of them fails.
 .PHONY: signoff project-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv once every other check passes
+SIGNOFF_FLAGS ?=
+
 signoff: views
 	status=0; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) \
 	    2>&1 | tee $(REPORTS)/signoff.rpt || status=1; \
 	exit $$status
 

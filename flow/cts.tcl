@@ -56,11 +56,18 @@ if {[llength $sram_clocks] != 8} {
 }
 
 # Without -dont_use_dummy_load the tree builder stops with CTS-0118, as it
-# finds no physical master for its dummy load CKINVDCx10
+# finds no physical master for its dummy load CKINVDCx10.
+#
+# The H-tree's branch points are placed where the tree wants them and then
+# legalised. Its obstruction-aware mode moved the right half's branch points
+# in the keep-out to its lower edge, 60 to 80 um from their loads, so the
+# upper right was clocked about 90 ps after the mean at this stage (51 ps
+# of flop skew without it against 96 ps with it, on run 09's netlist).
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFER_LIST) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -no_obstruction_aware \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -169,6 +176,56 @@ proc slack_figures {} {
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast]]
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Registers of a clock on paths from the data inputs and to the outputs, as
+# their clock pins. A path lists its pins from the end back to the source.
+proc port_register_clock_pins {clock} {
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  # Each search frees the paths of the one before, so each is read at once
+  set found {}
+  foreach side {from to} {
+    if {$side eq "from"} {
+      set path_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set path_ends [find_timing_paths -to [all_outputs] -path_delay max \
+                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    foreach path_end $path_ends {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || ![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> instance]} {
+          continue
+        }
+        if {[dict exists $clock_pins $instance/CLK]} {
+          dict set found $instance/CLK [dict get $clock_pins $instance/CLK]
+          break
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Largest distance in ps of a port register's clock arrival from the mean
+proc port_skew {clock_pins mean} {
+  set worst 0.0
+  foreach pin $clock_pins {
+    set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $worst
+}
+
+# Port budgets count from the clock's mean arrival, and sign-off holds the
+# registers on port paths within 5% of the period of it
+set port_clock_pins [port_register_clock_pins clk_core]
+set port_skew_tree  [port_skew $port_clock_pins [mean_clock_arrival clk_core slow]]
 
 set tree_figures [slack_figures]
 puts [format "cts: after the tree, setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" {*}$tree_figures]
@@ -284,6 +341,9 @@ foreach clock {clk_core clk_reg} {
   }
   puts $report [format "%-26s %.1f" flop_skew_${clock}_slow_ps [flop_skew $clock]]
 }
+puts $report [format "port_registers             %d" [llength $port_clock_pins]]
+puts $report [format "port_skew_tree_slow_ps     %.1f" $port_skew_tree]
+puts $report [format "port_skew_slow_ps          %.1f" [port_skew $port_clock_pins [mean_clock_arrival clk_core slow]]]
 puts $report [format "tree_setup_wns_slow_ps     %.1f" [lindex $tree_figures 0]]
 puts $report [format "tree_setup_tns_slow_ps     %.1f" [lindex $tree_figures 1]]
 puts $report [format "tree_hold_wns_fast_ps      %.1f" [lindex $tree_figures 2]]

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES SDC_FUNC SET_RC_TCL
-              DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+              DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+              SLEW_MARGIN CAP_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "detail_place: $name is not set (flow/settings.mk or the environment)"
   }
@@ -34,7 +35,7 @@ set_routing_layers \
 set cells_before [llength [[ord::get_db_block] getInsts]]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set repair_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 estimate_parasitics -placement

@@ -4,7 +4,7 @@
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SET_RC_TCL
               DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-              GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS} {
+              GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "global_route: $name is not set (flow/settings.mk or the environment)"
   }
@@ -57,7 +57,7 @@ if {$overflow eq ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing with global-route parasitics
+# Repair with global-route parasitics
 # ----------------------------------------------------------------------------
 
 # The constraints are read with the tree built, so port budgets count from
@@ -66,6 +66,34 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
+
+# Placement repair judged estimated wires. Slew and capacitance are repaired
+# again on the routed estimate, with the test ports' case analysis lifted as
+# at placement, and the nets that legalisation moves are routed again.
+set cells_before [llength [$block getInsts]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set route_repair_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Hold is repaired again to the tree's margin. Scan links between leaves of
+# one branch lost 10 ps from the tree's estimate to this one (12.1 to 2.6 ps
+# at FF), and run 09 lost another 6.5 ps from here to sign-off.
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set route_hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+global_route -start_incremental
+detailed_placement
+set incremental_file $::env(REPORT_DIR)/global_route_incremental.rpt
+global_route -end_incremental -congestion_report_file $incremental_file
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Timing with global-route parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
 
 set setup_wns [sta::worst_slack -max -corner slow]
 set setup_tns [sta::total_negative_slack -max -corner slow]
@@ -110,17 +138,61 @@ proc flop_skew {clock} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
+# Registers of a clock on paths from the data inputs and to the outputs, as
+# their clock pins. A path lists its pins from the end back to the source.
+proc port_register_clock_pins {clock} {
+  set clock_pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+  # Each search frees the paths of the one before, so each is read at once
+  set found {}
+  foreach side {from to} {
+    if {$side eq "from"} {
+      set path_ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set path_ends [find_timing_paths -to [all_outputs] -path_delay max \
+                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    foreach path_end $path_ends {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || ![regexp {^(.*)/[^/]+$} [get_full_name $pin] -> instance]} {
+          continue
+        }
+        if {[dict exists $clock_pins $instance/CLK]} {
+          dict set found $instance/CLK [dict get $clock_pins $instance/CLK]
+          break
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Largest distance in ps of a port register's clock arrival from the mean
+proc port_skew {clock_pins mean} {
+  set worst 0.0
+  foreach pin $clock_pins {
+    set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+  }
+  return $worst
+}
+
 set report_file $::env(REPORT_DIR)/global_route.rpt
 set report [open $report_file w]
 puts $report [format "cells                      %d" $cell_count]
 puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
 puts $report [format "grt_overflow               %d" $overflow]
+puts $report [format "route_repair_buffers       %d" $route_repair_buffers]
+puts $report [format "route_hold_buffers         %d" $route_hold_buffers]
 foreach clock {clk_core clk_reg} {
   foreach corner {slow fast} {
     puts $report [format "%-26s %.1f" insertion_${clock}_${corner}_ps [mean_clock_arrival $clock $corner]]
   }
   puts $report [format "%-26s %.1f" flop_skew_${clock}_slow_ps [flop_skew $clock]]
 }
+puts $report [format "port_skew_clk_core_slow_ps %.1f" [port_skew [port_register_clock_pins clk_core] [mean_clock_arrival clk_core slow]]]
 puts $report [format "setup_wns_slow_ps          %.1f" $setup_wns]
 puts $report [format "setup_tns_slow_ps          %.1f" $setup_tns]
 puts $report [format "hold_wns_fast_ps           %.1f" $hold_wns]

@@ -133,6 +133,14 @@ export FILL_CELLS        = $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) F
 
 PLACE_SETTINGS           = FILL_CELLS PLACE_DENSITY SCAN_CHAINS
 
+# Slew and capacitance margins in percent of each limit for repair at
+# placement and after global route. Run 09 routed one net 11% over its
+# estimate at global route (290 to 326 ps at SS) with no margin.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
+
+DETAIL_PLACE_SETTINGS    = $(PLACE_SETTINGS) SLEW_MARGIN CAP_MARGIN
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -159,7 +167,8 @@ CTS_SETTINGS             = CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 
-GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS
+GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
+                           HOLD_SLACK_MARGIN
 
 # ----------------------------------------------------------------------------
 # Detailed route
