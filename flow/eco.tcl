@@ -51,6 +51,19 @@ proc slack_figures {} {
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+# Extraction rewrites every wire of the block in its own order, with the
+# router's patches dropped, and the router reads such wires back with
+# hundreds of thousands of shorts and area markers. Each wire is copied
+# first and put back once the edits are done.
+set held_wires {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set held_wires [$net getName] $copy
+  }
+}
+
 # The kit has one set of extraction rules, so one SPEF serves both corners
 set spef $::env(WORK_DIR)/eco_start.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -221,6 +234,18 @@ dict for {name pins} $pins_after {
 
 global_route -end_incremental
 
+# Routed wires as they were before extraction
+dict for {name copy} $held_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+  $net setWireOrdered 0
+}
+
 # Track assignment lays new wires for every net with a guide, 430,000 of
 # them on this block when the routed database kept all its guides (run 10).
 # So only the nets that lost their wires keep their guides, and the clock
@@ -255,8 +280,10 @@ detailed_route \
   -single_step_dr \
   -verbose 1
 
+# The incremental pass still visits every tile, so it takes tiles of 14
+# gcells, which halves its time against 7 with the same result.
 #            size  offset  maze  drc  marker  fixed  decay  ripup  guide
-drt::step_dr 7     0       3     8    32      8      0.95   3      1
+drt::step_dr 14    0       3     8    32      8      0.95   3      1
 set steps 1
 set offsets {-2 -5 -1 -3 -4 -6}
 while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
