@@ -8,12 +8,14 @@ built tree in run 04, whose hold is at the FF corner. Runs 02 to 04 include
 28 ps of setup uncertainty and 5% derates, and run 00 includes neither. Runs
 05 and 06 are the sign-off command's figures on the routed design with
 extracted parasitics, and their DRC column counts the deck's markers beyond
-those of stock blocks, with the router's own count after it. Runs 08 and 09
-are also sign-off runs, each made by one ``make signoff`` from a clean
-checkout. Runs 00 to 02 used the RTL of the commit named and flow scripts
-from before their first commit, and runs 03 to 09 used the commit named for
-both. Run 10 used the ECO stage of the commit named and of later commits,
-as its record says.
+those of stock blocks, with the router's own count after it. Runs 08, 09 and
+11 are also sign-off runs, each made by one ``make signoff`` from a clean
+checkout, and run 11 is the first that passed. Runs 00 to 02 used the RTL of
+the commit named and flow scripts from before their first commit, and runs
+03 to 09 and 11 used the commit named for both. Run 10 used the ECO stage of
+the commit named and of later commits, as its record says. Run 12 is the ECO
+stage of the commit named on run 09's routed database, and run 13 the ECO
+stage with its wires near new cells routed again, on run 11's.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -29,6 +31,8 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 08     sign-off, fixes        6e591fe       +45.9       0         +7.2      0            0 and 0      13,619
 09     sign-off, SWAP stage   b824a0c       +46.2       0         +2.9      0            0 and 0      13,625
 10     ECO routing trials     6e591fe       not routed  --        --        --           --           --
+11     sign-off, passed       b25d498       +38.6       0         +3.9      0            0 and 0      13,577
+12     ECO, wires held        b25d498       +54.8       0         +10.0     --           router 3     --
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
