@@ -12,13 +12,13 @@ macros inside it. The SoC places two instances, one for each 80 MHz carrier.
 Each instance has its own clock, reset, register, scan and supply pins, and
 its own keep-out for a thermal and process monitor.
 
-Every measured figure in this datasheet comes from run 09, which built the
-RTL and flow of commit b824a0c by one ``make signoff`` from a clean checkout.
+Every measured figure in this datasheet comes from run 11, which built the
+RTL and flow of commit b25d498 by one ``make signoff`` from a clean checkout.
 The figures are taken from its routed design, its build reports and its
 sign-off run, and each is marked with the run. The hand-off views of section
 10 were written from the same routed database. Limits are the
-specification's. Run 09 is not signed off, and section 11 lists what stands
-open.
+specification's. Run 11 is signed off, and section 11 lists what stays open
+or rests on estimates.
 
 Outline and pins
 ================
@@ -31,7 +31,7 @@ datasheet are in the block's own frame, with the origin at the south-west
 corner and orientation N.
 
 ========================  ===============================================================
-Item                      Value (run 09)
+Item                      Value (run 11)
 ========================  ===============================================================
 Die                       190.404 × 126.900 µm (24,162 µm²)
 Core                      188.244 × 124.740 µm, inset 1.08 µm on every side
@@ -62,7 +62,7 @@ and south edges. The stretches below give the first and last pin centre.
      - Pins
      - Edge
      - Layer
-     - Stretch (µm, run 09)
+     - Stretch (µm, run 11)
    * - ``sense_*``
      - 36
      - west
@@ -122,7 +122,7 @@ belongs to the block. Both layers use the same settings, a 1.6 µm strap every
 first ``VSS`` strap is centred 2.0 µm inside the core edge.
 
 =====  ==========  ===  ======  ===========  ======  =============================  ===========
-Layer  Direction   Net  Width   Pitch        Count   Centres (µm, run 09)           Use
+Layer  Direction   Net  Width   Pitch        Count   Centres (µm, run 11)           Use
 =====  ==========  ===  ======  ===========  ======  =============================  ===========
 M9     vertical    VSS  1.6 µm  16.2 µm      12      x = 3.08 + 16.2 k,             pin
                                                      y 1.071 to 125.937
@@ -145,7 +145,7 @@ Inside the block, M5 straps (0.120 µm, every 5.4 µm, and every 2.7 µm over
 the state memories) and M6 straps (0.288 µm, every 5.4 µm) carry the supply
 from the M8 and M9 grid down to the M1 and M2 rails. Where an M6 strap
 crosses an M9 strap of its net, a via stack joins them with at most three
-columns of cuts. Its M7 pad is therefore 0.516 µm across (run 09), within
+columns of cuts. Its M7 pad is therefore 0.516 µm across (run 11), within
 the 640 nm that the kit's rules allow as the width of M7.
 
 IR drop
@@ -158,14 +158,16 @@ each net, at TT and with the workload power of section 9. The drop along the
 SoC's M9 straps and above, down to the block's pins, is the SoC's share.
 
 =====  ======================  ======================  ======================
-Rail   Block's drop (run 09)   Worst place (µm)        Left for the SoC grid
+Rail   Block's drop (run 11)   Worst place (µm)        Left for the SoC grid
 =====  ======================  ======================  ======================
-VDD    1.26% (8.80 mV)         (72.9, 63.45)           1.74%
-VSS    1.06% (7.40 mV)         (72.9, 63.18)           1.94%
+VDD    0.91% (6.35 mV)         (61.996, 42.24)         2.09%
+VSS    0.88% (6.13 mV)         (138.424, 104.496)      2.12%
 =====  ======================  ======================  ======================
 
-Both worst places lie in the clock tree west of the keep-out. The power
-figures under this drop rest on the SRAM estimates (section 10.3).
+Both worst places lie on SRAM macros, the ``VDD`` one on the state SRAM
+``u_pfb_fir.u_state_o2`` west of the keep-out and the ``VSS`` one on the page
+SRAM ``u_tx_mask.u_page_a`` north-east of it. The power figures under this
+drop rest on the SRAM estimates (section 10.3).
 
 Keep-out
 ========
@@ -175,7 +177,7 @@ monitor. It is 6% of the die, centred at 60% of the width and 45% of the
 height, computed from the die and rounded outward to the placement grid.
 
 =========================  ====================================================
-Item                       Value (run 09)
+Item                       Value (run 11)
 =========================  ====================================================
 Square                     x 95.148 to 133.380 µm, y 37.935 to 76.275 µm
 Share of the die           6.07%
@@ -196,7 +198,7 @@ M8 and M9                            the block's supply grid
 
 The monitor may therefore place its cells and route on M1 to M4 within the
 square, and on nothing above M4. The abstract leaves the same layers open
-there (section 10.1). The layout check of run 09 found no cell, fill or
+there (section 10.1). The layout check of run 11 found no cell, fill or
 decap and no M1 to M4 wire or supply shape of the block in the square. Note
 that the block keeps no channel from the square to its edges and reserves no
 track above M4, so the monitor's signal and supply connections have no path
@@ -228,21 +230,22 @@ gives at each corner (SS at 0.63 V and 100 °C, TT at 0.70 V, FF at 0.77 V
 and 0 °C).
 
 ========================================  ============  ============  ============
-Figure (run 09)                           SS            TT            FF
+Figure (run 11)                           SS            TT            FF
 ========================================  ============  ============  ============
-``clk_core`` mean arrival at registers    284.5 ps      209.7 ps      168.5 ps
-``clk_core`` spread over its registers    77.1 ps       66.7 ps       60.8 ps
-``clk_core`` worst port register          53.4 ps       46.7 ps       42.8 ps
-``clk_reg`` mean arrival at registers     90.6 ps       64.6 ps       50.9 ps
+``clk_core`` mean arrival at registers    282.9 ps      207.5 ps      165.9 ps
+``clk_core`` spread over its registers    39.9 ps       31.2 ps       27.8 ps
+``clk_core`` worst port register          22.7 ps       18.7 ps       16.4 ps
+``clk_reg`` mean arrival at registers     89.4 ps       63.5 ps       49.8 ps
 ========================================  ============  ============  ============
 
 The spread is the difference between the earliest and the latest arrival at
 a register. The worst port register is the largest distance from the mean
 among the 218 registers that ``clk_core`` ports meet, against a limit of 5%
-of the period (47.05 ps). At SS eight of them, TX input registers on late leaves
-of the register tree, exceed it (section 11). The 80 port registers of
-``clk_reg`` stay within 3.6 ps of their mean at SS. The ``clk_core`` slew is
-at most 41.6 ps at TT (run 09). Timing inside the block allows 28 ps of setup
+of the period (47.05 ps). All 218 stay within it at every corner. The worst,
+the TX input register ``u_tx_mask.input_entry_1[11]``, has its clock at
+305.6 ps at SS against the mean of 282.9 ps. The 80 port registers of
+``clk_reg`` stay within 2.9 ps of their mean at SS. The ``clk_core`` slew is
+at most 41.0 ps at TT against a limit of 60 ps (run 11). Timing inside the block allows 28 ps of setup
 and 8 ps of hold uncertainty and derates of 5% on cells and nets, 10% on the
 SRAM macros.
 
@@ -268,7 +271,7 @@ logic behind it is in reset. The resets are sequenced as follows.
 1. At power-up, hold both resets low with both clocks running. The testbench
    holds both for 36 core cycles before the first release, and the
    gate-level runs of the final netlist from random and all-ones starts pass
-   with that (run 09).
+   with that (run 11).
 2. Release the resets in either order and at any phase. Each release takes
    effect after two rising edges of its own clock. A register request that
    waits while the core is in reset is served once the core is out of reset,
@@ -342,28 +345,31 @@ uncertainty and derates of section 5.1.
 
 =================  =========  ===================  ===================  ==============================
 Ports              Direction  Setup at SS          Hold at FF           Worst pin (setup, hold)
-                              (run 09)             (run 09)
+                              (run 11)             (run 11)
 =================  =========  ===================  ===================  ==============================
-``sense_*``        in         307.7 ps             23.1 ps              ``sense_tdata[22]``,
-                                                                        ``sense_tdata[21]``
-``sense_tready``   out        381.7 ps             63.6 ps
-``txin_*``         in         117.9 ps             17.1 ps              ``txin_tvalid``
-``txin_tready``    out        237.4 ps             88.7 ps
-``txout_tready``   in         46.2 ps              32.0 ps
-``txout_*``        out        345.2 ps             71.7 ps              ``txout_tvalid``,
-                                                                        ``txout_tdata[6]``
-``status_*``       out        170.7 ps             47.6 ps              ``status_data[63]``,
+``sense_*``        in         325.8 ps             24.4 ps              ``sense_tdata[23]``,
+                                                                        ``sense_tdata[25]``
+``sense_tready``   out        394.5 ps             54.2 ps
+``txin_*``         in         134.5 ps             19.5 ps              ``txin_tvalid``,
+                                                                        ``txin_tdata[18]``
+``txin_tready``    out        243.4 ps             81.4 ps
+``txout_tready``   in         130.0 ps             18.7 ps
+``txout_*``        out        376.2 ps             51.3 ps              ``txout_tvalid``,
+                                                                        ``txout_tlast``
+``status_*``       out        162.1 ps             52.1 ps              ``status_data[63]``,
                                                                         ``status_data[16]``
-``reg_*``          in         2,034.7 ps           14.5 ps              ``reg_wdata[7]``,
+``reg_*``          in         2,036.6 ps           15.7 ps              ``reg_wdata[7]``,
                                                                         ``reg_addr[1]``
-``reg_*``          out        2,006.5 ps           49.8 ps              ``reg_rdata[1]``, ``reg_ack``
-``scan_in``        in         6,741.4 ps           13.1 ps              ``scan_in[0]``, ``scan_in[11]``
-``scan_out``       out        6,779.6 ps           40.9 ps              ``scan_out[11]``, ``scan_out[4]``
+``reg_*``          out        2,004.3 ps           49.7 ps              ``reg_rdata[1]``, ``reg_ack``
+``scan_in``        in         6,757.8 ps           13.8 ps              ``scan_in[0]``, ``scan_in[11]``
+``scan_out``       out        6,763.2 ps           43.4 ps              ``scan_out[11]``, ``scan_out[10]``
 =================  =========  ===================  ===================  ==============================
 
-``txout_tready`` has the block's worst setup slack. Its path at SS passes the
-port buffer and four hold buffers before the mux level, and ends at
-``u_tx_mask.txout_tdata[9]``.
+``txout_tready`` has the smallest setup slack of the ports. Its path at SS
+passes one hold buffer and the port buffer, then the load enable logic and a
+placement repair buffer, before the mux level, and ends at
+``u_tx_mask.txout_tdata[1]``. The block's worst setup path lies inside the
+FFT (section 11).
 
 Scan chains
 ===========
@@ -372,7 +378,7 @@ The block has 12 chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The chains are stitched by location after global
 placement, and each stays within one clock. ASAP7's scan flip-flops have
 only an inverted output, so a chain of odd length returns its input
-inverted. The chains of run 09 follow, with the polarity that the shift
+inverted. The chains of run 11 follow, with the polarity that the shift
 simulation saw at the final netlist.
 
 =====  ==========  ===========  ===========
@@ -393,7 +399,7 @@ Chain  Clock       Flip-flops   Polarity
 =====  ==========  ===========  ===========
 
 The 14 synchronizer, reset-synchronizer and asynchronously cleared handshake
-flip-flops are on no chain. In run 09 a random stream passed through all 12
+flip-flops are on no chain. In run 11 a random stream passed through all 12
 chains of the final netlist at 10 ns with no mismatch.
 
 Register port handshake
@@ -455,7 +461,7 @@ two register stages to the TX mask, as a page access does. A swap and a page
 write performed in one core cycle therefore meet a symbol boundary together,
 as the interface datasheet's section on page writes, swaps and symbol
 boundaries gives. The testbench's swap boundary run passes on the final
-netlist too (run 09).
+netlist too (run 11).
 
 Power at TT
 ===========
@@ -468,17 +474,17 @@ by their Liberty and by the specification's estimates of 3.5 mW for each
 ``fakeram_256x64`` and 2 mW for each ``fakeram7_256x32``.
 
 ====================================================  ====================
-Part                                                  Power at TT (run 09)
+Part                                                  Power at TT (run 11)
 ====================================================  ====================
-Clock tree                                            7.5 mW
+Clock tree                                            7.4 mW
 Sequential cells                                      10.8 mW
 Combinational cells                                   13.8 mW
 SRAMs by their Liberty (8 macros)                     24.1 mW
 SRAMs by estimate (6 × 3.5 mW and 2 × 2 mW)           25.0 mW
-Total of one instance                                 81.2 mW
+Total of one instance                                 81.1 mW
 ====================================================  ====================
 
-Leakage (1.1 mW in run 09, 1.0 mW of it in the SRAMs' Liberty) is included
+Leakage (1.1 mW in run 11, 1.0 mW of it in the SRAMs' Liberty) is included
 in the parts above.
 
 Hand-off
@@ -487,7 +493,7 @@ Hand-off
 Views
 -----
 
-The block is handed off as the views below, all written from run 09's
+The block is handed off as the views below, all written from run 11's
 routed database. The abstract, the Liberty views, the physical netlist and
 the SDC files name the script and the commit that wrote them on their first
 line. Each view was checked as it was built, the abstract, the Liberty views
@@ -510,8 +516,8 @@ against the source constraints (section 10.2). Every check passed.
    * - ``final.v``
      - logical netlist, without fill, decap and tap cells
    * - ``final_physical.v``
-     - netlist of every cell, with the 40,227 fill, 40,835 decap and 3,358
-       tap cells of run 09, and with ``VDD`` and ``VSS`` as ports that every
+     - netlist of every cell, with the 40,041 fill, 41,042 decap and 3,358
+       tap cells of run 11, and with ``VDD`` and ``VSS`` as ports that every
        cell's supply pins connect to, for LVS
    * - ``final.spef``
      - parasitics by the kit's single set of extraction rules, which serves
@@ -553,11 +559,11 @@ later than the data does. The clock-to-output figures are at 5.76 fF, the
 table point nearest the 5 fF load of the block's constraints.
 
 =======================================  ==================  ==================  ==================
-Arc (run 09), rise and fall              SS                  TT                  FF
+Arc (run 11), rise and fall              SS                  TT                  FF
 =======================================  ==================  ==================  ==================
-``sense_tdata[0]`` setup to clk_core     −86.0, −72.5 ps     −82.4, −79.8 ps     −79.5, −79.8 ps
-``sense_tdata[0]`` hold to clk_core      115.7, 109.6 ps     103.1, 105.4 ps     95.7, 102.5 ps
-``txout_tvalid`` clock to output         426.3, 421.4 ps     322.1, 319.6 ps     261.9, 261.0 ps
+``sense_tdata[0]`` setup to clk_core     −95.5, −85.4 ps     −85.9, −84.5 ps     −78.6, −79.3 ps
+``sense_tdata[0]`` hold to clk_core      123.5, 120.8 ps     105.1, 107.7 ps     93.6, 100.7 ps
+``txout_tvalid`` clock to output         394.7, 389.9 ps     292.4, 289.9 ps     233.2, 232.3 ps
 =======================================  ==================  ==================  ==================
 
 ``sense_tdata[0]`` meets the port register ``u_sense_input.port_beat[0]``,
@@ -574,7 +580,7 @@ Its port budgets are written as numbers. An input delay is the budget plus
 the arrival at a reference register's clock pin near the mean of section
 5.1, and an output delay is the budget less that arrival, with the late
 arrival for ``-max`` and the early one for ``-min``. Each file states its
-reference pins and arrivals in its header. Timed alone on run 09's database,
+reference pins and arrivals in its header. Timed alone on run 11's database,
 each file gave the same worst and total slack, endpoint count and slack at
 every port as the block's source constraints, within 0.01 ps.
 
@@ -585,11 +591,11 @@ The SRAMs have typical-only views in the kit, so every figure that rests on
 them is an estimate. These are the following.
 
 * Timing of paths to and from the SRAMs, which carries a 10% derate. In run
-  09 the worst such path has 266.5 ps of setup slack at SS, from the read
-  data of the page SRAM ``u_tx_mask.u_page_b`` to the TX gain registers, and
-  the worst hold slack is 7.8 ps at FF, at an address input of the state
-  SRAM ``u_pfb_fir.u_state_o1``. Both were timed with the hand-off SDC of
-  their corner on run 09's database, since the sign-off lists only the worst
+  11 the worst such path has 290.7 ps of setup slack at SS, from the read
+  data of the page SRAM ``u_tx_mask.u_page_a`` to the TX gain registers, and
+  the worst hold slack is 6.5 ps at FF, at a write data input of the state
+  SRAM ``u_pfb_fir.u_state_e2``. Both were timed with the hand-off SDC of
+  their corner on run 11's database, since the sign-off lists only the worst
   path of each endpoint.
 * The power of section 9 and the IR drop of section 3.2.
 * The SRAM areas of the GDS, which are empty, so DRC and LVS took the SRAMs as
@@ -598,47 +604,82 @@ them is an estimate. These are the following.
 Open items
 ==========
 
-Run 09 ends its sign-off with ``SIGNOFF FAIL``, with the DRC, clock and
-electrical checks failed and the record open. Setup at SS is met by 46.2 ps,
-at ``txout_tready``, and hold at FF by 2.9 ps (run 09), on a scan data input
-inside the TX mask. The tree stage repairs hold with a margin of 15 ps, and
-the routed parasitics leave 2.9 ps of it, so hold has little margin for a
-different extraction.
+Run 11 ends its sign-off with ``SIGNOFF PASS``. Its 27 applicable checks
+passed. Seven did not apply, each for a stated reason. The lock check found no
+locked copy beside the clean checkout to compare with, and it passes when
+run in the repository. The configuration freezes nothing, the
+kit has no antenna rules, no rebuilt view and no hardened block without a
+netlist are listed, and no fault is listed for the run. The record check did
+not compare, since the same run wrote its 18 figures as the block's recorded
+sign-off figures. The project's own checks passed on the same build, the scan
+shift through all 12 chains, the reset four-state check, the layout check
+(SLVT cells 5.03%, utilization 58.24%) and the accumulator loop, with 326.3 ps
+of setup slack at SS.
 
-The DRC and electrical checks also fail on two entries of the block's list
-of known misses, for the M7 pad width and for unbuffered ports. Both were
-mended before run 09 and nothing fails under them, and the sign-off fails
-such an entry until it is removed. The DRC deck found no marker beyond
-those of stock blocks in the 52 of the die's 260 windows that it read, and
-the other windows were not checked. LVS traced the GDS's metal and vias to the cells' pins, since
-the kit has no LVS deck, and extracted no device. The sign-off figures of
-run 09 are not recorded, because they wait for a run that passes every
-other check.
+Run 11 differs from run 09 in three flow stages. The clock tree is built
+without the tree builder's obstruction-aware mode, which had moved branch
+points inside the keep-out to its edge and so clocked the upper right of the
+block late. Placement repair keeps a margin of 20% on slew and capacitance.
+The global-route stage repairs slew, capacitance and hold again on the routed
+estimate. These closed the maximum slew and ``clk_core`` port skew misses of
+run 09. No entry stands in the block's list of known misses.
 
-The items below stand open. The first two are misses of run 09's sign-off,
-and the last concerns the SoC.
+The sign-off slacks of run 11 follow. Hold is the same in both modes.
+
+=============  ============  ============  ============
+Check          SS            TT            FF
+=============  ============  ============  ============
+Setup, func    38.6 ps       225.4 ps      274.8 ps
+Setup, shift   488.9 ps      599.7 ps      661.2 ps
+Hold           26.7 ps       14.6 ps       3.9 ps
+=============  ============  ============  ============
+
+The worst setup path at SS runs inside the FFT's first twiddle multiplier,
+from ``u_fft64.u_twiddle_1.rom_data_imag[2]`` to
+``u_fft64.u_twiddle_1.imag_by_imag_high[18]``. Every ``clk_core`` port
+register stays within the 5% port skew limit (section 5.1). No pin exceeds
+the 320 ps slew limit, and the worst slew is 265.2 ps at FF. The DRC deck
+found no marker beyond those of stock blocks in the windows that it read,
+and LVS found no open or short (run 11).
+
+The items below stand open. The first two concern the block's margins and
+its flow, the next four rest on what the kit and the checks provide, and the
+last concerns the SoC.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State (run 09)
-   * - Maximum slew
-     - 29 pins exceed the 320 ps limit at SS (worst 325.9 ps), 29 at TT
-       (worst 328.7 ps) and 51 at FF (worst 346.2 ps), in both modes. All
-       are loads of one control net in the FFT's second butterfly stage,
-       which a placement repair buffer (``BUFx10``) drives to 75 gate inputs.
-       The net is on no port path, so no arc of the views passes it. Timed
-       with the hand-off SDC, its worst path has 220.3 ps of setup slack at
-       SS.
-   * - ``clk_core`` port skew
-     - 53.4 ps at SS against 47.05 ps. 8 of the 218 port registers, TX input
-       registers on late leaves of the register tree, exceed it. The latest,
-       ``u_tx_mask.input_entry_0[10]``, has its clock at 338 ps at SS
-       against a mean of 284.5 ps. The ``txin_*`` budgets are met with this
-       arrival, but the SoC's budgets assume every port register within 5%
-       of the period of the mean.
+     - State (run 11)
+   * - Hold at FF
+     - 3.9 ps, at the scan data input of ``u_status_output.energy[142]``
+       from ``u_subband_energy.energy_accumulator[129]``. The tree and
+       global-route stages repair hold with a margin of 15 ps, and the
+       routed parasitics leave 3.9 ps of it, so hold has little margin for
+       a different extraction.
+   * - ECO stage
+     - The ECO stage on the routed database does not yet converge. With
+       the routed wires held aside from its extraction its router no longer
+       breaks down, but a trial left 3 shorts after 16 steps and took
+       1 h 26 min. ``make signoff`` does not run it, so a late fix is made
+       at its source and taken through a new run.
+   * - Liberty derates
+     - The Liberty views carry neither the timing derates nor the clock
+       uncertainty of the constraints. Their setup and hold arcs are
+       therefore optimistic against the block's own sign-off by the derate
+       on their paths inside the block (section 10.2).
+   * - DRC sample
+     - The DRC deck read 52 of the die's 260 windows, and the other 208 were
+       not checked.
+   * - LVS without devices
+     - The kit has no LVS deck. LVS traced the GDS's metal and vias to the
+       cells' pins and extracted no device, and it took the SRAMs as their
+       LEF pins alone.
+   * - SRAM estimates
+     - The SRAMs have typical-only views. Timing to and from them, the power
+       of section 9 and the IR drop of section 3.2 rest on those views and on
+       the specification's power estimates (section 10.3).
    * - Monitor connections
      - The block offers the monitor M1 to M4 inside its square, and no
        channel to the edges and no free track above M4. The monitor

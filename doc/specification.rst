@@ -673,16 +673,18 @@ tree is built. The placed-design timing in this datasheet uses ideal clocks
 with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
 the macros.
 
-Run 04 built both trees with LVT ``BUFx12`` buffers. The eight SRAM clock
-pins are taken off ``clk_core`` while the tree is built and then joined to
-the nearest leaf of the register tree, so that one tree clocks both. After
-global route ``clk_core`` arrives at its registers 308.9 ps after the port at
-SS (182.6 ps at FF) with 61.8 ps of spread over the flip-flops, and
-``clk_reg`` at 92.2 ps. Hold is repaired at FF to a margin of 10 ps, which
-took 2,936 buffers, 368 of them on SRAM inputs. On the routed design of run
-06, sign-off reads a mean arrival of 278.1 ps at SS and 163.6 ps at FF for
-``clk_core``, 99.9 ps at SS for ``clk_reg``, 43.0 ps of skew and a clock
-slew of at most 41.3 ps.
+Both trees use LVT ``BUFx12`` buffers. The eight SRAM clock pins are taken
+off ``clk_core`` while the tree is built and then joined to the nearest leaf
+of the register tree, so that one tree clocks both. The tree is built
+without the tree builder's obstruction-aware mode. In that mode the branch
+points that fall in the keep-out were moved to its edge, up to 80 µm from
+their loads, and the north-east quarter was clocked about 90 ps late at the
+tree stage (run 09). Hold is repaired at FF to a margin of 15 ps after the
+tree and again after global route. In run 11 that took 3,630 and 224
+buffers, and sign-off reads a mean arrival of 282.9 ps at SS and 165.9 ps
+at FF for ``clk_core``, 89.4 ps at SS for ``clk_reg``, 39.9 ps of skew, a
+clock slew of at most 41.0 ps at TT, and the registers at ports within
+22.7 ps of the mean.
 
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
@@ -708,10 +710,11 @@ straps are the block's supply pins. The state banks draw 21 mW of the block's
 estimated 55 mW, so their M4 supply pins are strapped on M5 at half the core
 pitch (2.7 µm). The page macros are strapped at the core pitch. M7 carries
 signals only, apart from the landing pads of the via stacks between M6 and
-M9. Those pads are as wide as the M9 straps, 1.6 µm, and break the deck's
-640 nm limit on an M7 shape's width (145 markers in run 06). The static
-drop must stay within 3% of the supply on VDD and on VSS, and run 06 reads
-1.22% with the grid fed over the M9 pins.
+M9. Each stack has three columns of cuts, so that its M7 pad is 0.516 µm
+across, within the deck's 640 nm limit on an M7 shape's width. Pads as wide
+as the M9 straps broke that limit in run 06 (145 markers). The static drop
+must stay within 3% of the supply on VDD and on VSS, and run 11 reads 0.91%
+with the grid fed over the M9 pins.
 
 Routing and final views
 =======================
@@ -721,24 +724,29 @@ go in ahead of the detailed router, so that it routes round them and no cell
 is added next to a finished wire. The kit's technology LEF has no antenna
 rules, so the antenna check finds nothing and no diode is added.
 
-An ECO stage on the routed database is written for three changes that
-sign-off asked for. Each port that switches and meets logic with no buffer
-or inverter between gets a ``BUFx4`` beside its pin. In run 06 these are
-``reg_req``, ``rst_reg_n``, ``scan_in[11]``, ``txout_tready`` and the twelve
-``scan_out``. Hold is repaired to 5 ps at FF against the routed extraction.
-The via arrays from the M6 straps to the M9 straps are narrowed to four
-columns on V6 and six on V7, so that their M7 pads are 0.630 µm across. The
-changed nets are then routed again in detail. The stage does not yet
-converge in detailed routing (run 07), so the final views are written from
-the detailed route, and the port buffers and the M7 pads stay open.
+Placement repair keeps a margin of 20% of the slew and capacitance limits,
+and the global-route stage repairs slew, capacitance and hold again on the
+routed estimate. Each port that switches gets a buffer beside its pin, the
+scan ports once the chains are stitched, and ``scan_en`` and ``test_mode``,
+which the constraints hold by case analysis, by their own insertion.
+
+An ECO stage on the routed database is written for late repairs: port
+buffers, hold to 10 ps at FF against the routed extraction, and narrower
+via arrays on M7. The stage extracts the routed database for its timing,
+and extraction rewrites the wires in a form that the router reads back with
+shorts and area markers, so each wire is held aside and put back before the
+router runs. The router still leaves a few shorts next to new cells (run
+12), so the stage is not part of ``make signoff``, the final views are
+written from the detailed route, and every class of run 06 was fixed at the
+stage that caused it instead.
 
 The final stage writes the database, the DEF, the netlist without fill, decap
 and tap cells, an abstract LEF, the SDC and the SPEF from the kit's extraction
-rules, which serve both corners. A Liberty view is written for SS and for FF,
-each in a session that loads only its own corner. Its input arcs include the
-``BUFx4`` driving cell that the constraints give each input. The GDS is
-streamed from the DEF with the platform's layer map, and the SRAMs, which have
-no layout in the kit, stay empty in it.
+rules, which serve both corners. The hand-off views come after it, among them
+Liberty at SS, TT and FF, each written in a session that loads only its own
+corner and without the driving cell and loads of the block's constraints.
+The GDS is streamed from the DEF with the platform's layer map, and the
+SRAMs, which have no layout in the kit, stay empty in it.
 
 Test
 ====
