@@ -5,7 +5,7 @@
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
               SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
               MIN_CLK_ROUTING_LAYER ECO_ROUTE_STEPS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
-              M7_MAX_WIDTH ECO_EDITS} {
+              M7_MAX_WIDTH ECO_HALO_X ECO_HALO_Y ECO_EDITS} {
   if {![info exists ::env($name)] || ($::env($name) eq "" && $name ne "ECO_EDITS")} {
     error "eco: $name is not set (flow/settings.mk or the environment)"
   }
@@ -246,6 +246,97 @@ dict for {name copy} $held_wires {
   $net setWireOrdered 0
 }
 
+# ----------------------------------------------------------------------------
+# Kept wires at the new cells
+# ----------------------------------------------------------------------------
+
+# A new cell lands where fill stood, under kept M2 and M3 wires that the
+# router cannot move, since kept nets lose their guides. Run 12 ended with
+# three M2 shorts of that kind. Every kept net with a wire or via on M1 to M3
+# within a halo of a new cell is routed again along its global-route guide.
+set halo_x [ord::microns_to_dbu $::env(ECO_HALO_X)]
+set halo_y [ord::microns_to_dbu $::env(ECO_HALO_Y)]
+set halos {}
+foreach inst [$block getInsts] {
+  if {[dict exists $pins_before_cells [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend halos [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+
+proc in_halo {halos x0 y0 x1 y1} {
+  foreach halo $halos {
+    lassign $halo hx0 hy0 hx1 hy1
+    if {min($x0, $x1) <= $hx1 && max($x0, $x1) >= $hx0 && min($y0, $y1) <= $hy1 && max($y0, $y1) >= $hy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points of a path lie on its current layer, and a via moves the path to its
+# other layer, so each segment or via is tested on the layers it touches
+proc wire_near_cells {wire halos} {
+  set lower   {M1 M2 M3}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last  {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    switch -- $opcode \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_JUNCTION - \
+      $::odb::dbWireDecoder_SHORT {
+        set layer [[$decoder getLayer] getName]
+        set last  {}
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        if {$opcode == $::odb::dbWireDecoder_POINT} {
+          set point [lrange [$decoder getPoint] 0 1]
+        } else {
+          set point [lrange [$decoder getPoint_ext] 0 1]
+        }
+        if {$layer in $lower} {
+          set from [expr {$last eq "" ? $point : $last}]
+          if {[in_halo $halos {*}$from {*}$point]} {
+            return 1
+          }
+        }
+        set last $point
+      } \
+      $::odb::dbWireDecoder_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        set layer [[$decoder getLayer] getName]
+        if {$opcode == $::odb::dbWireDecoder_VIA} {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] in $lower && $last ne "" && [in_halo $halos {*}$last {*}$last]} {
+          return 1
+        }
+      }
+  }
+  return 0
+}
+
+set near_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"
+      || [$net getGuides] eq ""} {
+    continue
+  }
+  if {[wire_near_cells $wire $halos]} {
+    odb::dbWire_destroy $wire
+    incr near_nets
+  }
+}
+puts "eco: [llength $halos] new cells, $near_nets kept nets near them routed again"
+
 # Track assignment lays new wires for every net with a guide, 430,000 of
 # them on this block when the routed database kept all its guides (run 10).
 # So only the nets that lost their wires keep their guides, and the clock
@@ -294,6 +385,19 @@ while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
 }
 drt::step_end
 
+# The router's markers say nothing of a net left open, so every signal net
+# with two or more connections must have a wire
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+puts "eco: [llength $open_nets] signal nets without a wire"
+
 set violations 0
 if {[file exists $drc_report]} {
   set drc [open $drc_report]
@@ -319,13 +423,21 @@ set end_figures [slack_figures]
 
 set report_file $::env(REPORT_DIR)/eco.rpt
 set report [open $report_file w]
-puts $report [format "cells_added                %d" [expr {[llength [$block getInsts]] - $cells_before}]]
+set cells_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $pins_before_cells [$inst getName]] && [[$inst getMaster] getName] ni $::env(FILL_CELLS)} {
+    incr cells_added
+  }
+}
+puts $report [format "cells_added                %d" $cells_added]
 puts $report [format "port_buffers               %d" [llength $port_buffers]]
 puts $report [format "vias_narrowed              %d" [llength $narrowed]]
 puts $report [format "nets_rerouted              %d" $rerouted]
 puts $report [format "nets_kept                  %d" $kept]
+puts $report [format "nets_near_new_cells        %d" $near_nets]
 puts $report [format "routing_steps              %d" $steps]
 puts $report [format "router_violations          %d" $violations]
+puts $report [format "open_nets                  %d" [llength $open_nets]]
 puts $report [format "setup_wns_slow_ps          %.1f -> %.1f" [lindex $start_figures 0] [lindex $end_figures 0]]
 puts $report [format "setup_tns_slow_ps          %.1f -> %.1f" [lindex $start_figures 1] [lindex $end_figures 1]]
 puts $report [format "hold_wns_fast_ps           %.1f -> %.1f" [lindex $start_figures 2] [lindex $end_figures 2]]

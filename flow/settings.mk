@@ -208,7 +208,13 @@ export PORT_BUFFER_EXEMPT = clk_core clk_reg scan_en test_mode
 # Edits that the stage makes. An empty list is the control run.
 export ECO_EDITS        ?= vias ports hold
 
+# Halo in um round each new cell in which kept wires on M1 to M3 are routed
+# again, about 14 M2 tracks across and one row up and down
+export ECO_HALO_X        = 0.5
+export ECO_HALO_Y        = 0.27
+
 # Routing passes at most, the incremental first pass included
 export ECO_ROUTE_STEPS   = 16
 
-ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES
+ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \
+                           ECO_HALO_X ECO_HALO_Y
