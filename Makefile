@@ -138,9 +138,8 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
 # Final views
 # ----------------------------------------------------------------------------
 
-# The ECO stage does not converge yet (run 07), so the final views are
-# written from the detailed route
-FINAL_SOURCE         = $(BUILD)/9_detail_route.odb
+# The final views are written from the ECO stage's database (run 13)
+FINAL_SOURCE         = $(BUILD)/10_eco.odb
 
 export FINAL_NETLIST = $(BUILD)/final.v
 export FINAL_DEF     = $(BUILD)/final.def
