@@ -657,13 +657,15 @@ last concerns the SoC.
        from ``u_subband_energy.energy_accumulator[129]``. The tree and
        global-route stages repair hold with a margin of 15 ps, and the
        routed parasitics leave 3.9 ps of it, so hold has little margin for
-       a different extraction.
+       a different extraction. The ECO stage repairs hold to 10 ps on the
+       routed database, and its database of run 13 has 10.0 ps.
    * - ECO stage
-     - The ECO stage on the routed database does not yet converge. With
-       the routed wires held aside from its extraction its router no longer
-       breaks down, but a trial left 3 shorts after 16 steps and took
-       1 h 26 min. ``make signoff`` does not run it, so a late fix is made
-       at its source and taken through a new run.
+     - The views of this datasheet come from the detailed route of run 11.
+       The ECO stage now routes its changes to zero markers. On run 11's
+       routed database it added 23 hold buffers, and its database ends
+       ``SIGNOFF PASS`` with hold at +10.0 ps at FF (run 13). Later builds
+       write the views from that database, and no clean ``make signoff``
+       has been made with the stage yet.
    * - Liberty derates
      - The Liberty views carry neither the timing derates nor the clock
        uncertainty of the constraints. Their setup and hold arcs are

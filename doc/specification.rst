@@ -735,10 +735,12 @@ buffers, hold to 10 ps at FF against the routed extraction, and narrower
 via arrays on M7. The stage extracts the routed database for its timing,
 and extraction rewrites the wires in a form that the router reads back with
 shorts and area markers, so each wire is held aside and put back before the
-router runs. The router still leaves a few shorts next to new cells (run
-12), so the stage is not part of ``make signoff``, the final views are
-written from the detailed route, and every class of run 06 was fixed at the
-stage that caused it instead.
+router runs. A new cell lands under kept wires that have lost their guides,
+so every kept net with a wire on M1 to M3 within 0.5 µm and one row of a new
+cell is routed again along its guide (run 13). The stage then counts the
+signal nets left without a wire. The final views are written from the
+stage's database. Every class of run 06 was still fixed at the stage that
+caused it, and the stage adds only the hold margin and any late repair.
 
 The final stage writes the database, the DEF, the netlist without fill, decap
 and tap cells, an abstract LEF, the SDC and the SPEF from the kit's extraction
