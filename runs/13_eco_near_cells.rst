@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 13: ECO routing with kept wires near new cells rerouted
-==========================================================
+===========================================================
 
 Cause
 =====
