@@ -4,7 +4,7 @@
 
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES NETLIST OUTPUT_DB REPORT_DIR
               PLACE_SITE MAKE_TRACKS TAPCELL_TCL MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
-              CORE_UTILIZATION} {
+              CORE_UTILIZATION PDN_M5_STRAPS PDN_M6_STRAPS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "floorplan: $name is not set (flow/settings.mk or the environment)"
   }
@@ -108,6 +108,52 @@ foreach layer_name {M1 M2 M3 M4} {
 puts [format "floorplan: keep-out x %.3f to %.3f, y %.3f to %.3f um (%.2f%% of the die)" \
   $keepout_lx $keepout_ux $keepout_ly $keepout_uy \
   [expr {100.0 * ($keepout_ux - $keepout_lx) * ($keepout_uy - $keepout_ly) / ($die_width * $die_height)}]]
+
+# ----------------------------------------------------------------------------
+# Channel from the monitor to the east edge
+# ----------------------------------------------------------------------------
+
+# The SoC reaches the monitor's M4 pins on M6 from the east edge, which
+# carries no pin below the TX output. The channel fills the gap between the
+# two M6 strap pairs nearest the square's centre line, and an access area in
+# the square, between two M5 strap pairs, is open on M5 and M6 as well, so
+# that the SoC can drop through V5 and V4 onto the pins.
+
+# Both keep the wide-metal spacing and one track more from the straps.
+# pdngen cuts back a strap that touches an obstruction's spacing halo.
+lassign $::env(PDN_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+lassign $::env(PDN_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
+set m5_layer      [[ord::get_db_tech] findLayer M5]
+set m6_layer      [[ord::get_db_tech] findLayer M6]
+set m5_clearance  [ord::dbu_to_microns [expr {[$m5_layer getSpacing [dbu $m5_width] [dbu $keepout_side]] + [$m5_layer getPitch]}]]
+set m6_clearance  [ord::dbu_to_microns [expr {[$m6_layer getSpacing [dbu $m6_width] [dbu $keepout_side]] + [$m6_layer getPitch]}]]
+
+# A strap pair starts with a strap centred at the offset and ends one
+# spacing and one width further on
+set m6_pair       [expr {$m6_width + $m6_spacing + $m6_width}]
+set m6_index      [expr {round(($keepout_cy - $core_ly - $m6_offset + $m6_width / 2 - ($m6_pair + $m6_pitch) / 2) / $m6_pitch)}]
+set m6_first      [expr {$core_ly + $m6_offset + $m6_index * $m6_pitch - $m6_width / 2}]
+set channel_ly    [expr {$m6_first + $m6_pair + $m6_clearance}]
+set channel_uy    [expr {$m6_first + $m6_pitch - $m6_clearance}]
+
+set m5_pair       [expr {$m5_width + $m5_spacing + $m5_width}]
+set m5_index      [expr {int(floor(($keepout_ux - $core_lx - $m5_offset + $m5_width / 2) / $m5_pitch)) - 1}]
+set m5_first      [expr {$core_lx + $m5_offset + $m5_index * $m5_pitch - $m5_width / 2}]
+set access_lx     [expr {$m5_first + $m5_pair + $m5_clearance}]
+set access_ux     [expr {$m5_first + $m5_pitch - $m5_clearance}]
+
+if {$channel_ly < $keepout_ly || $channel_uy > $keepout_uy || $access_lx < $keepout_lx || $access_ux > $keepout_ux} {
+  error "floorplan: the monitor's access area leaves the keep-out"
+}
+set channel_box   [list [dbu $access_lx] [dbu $channel_ly] [dbu $die_width] [dbu $channel_uy]]
+set access_box    [list [dbu $access_lx] [dbu $channel_ly] [dbu $access_ux] [dbu $channel_uy]]
+odb::dbObstruction_create $block $m6_layer {*}$channel_box
+odb::dbObstruction_create $block $m5_layer {*}$access_box
+puts [format "floorplan: channel M6 x %.3f to %.3f, y %.3f to %.3f um (%d tracks)" \
+  $access_lx $die_width $channel_ly $channel_uy \
+  [expr {int(($channel_uy - $channel_ly) / [ord::dbu_to_microns [$m6_layer getPitch]])}]]
+puts [format "floorplan: access area M5 and M6 x %.3f to %.3f, y %.3f to %.3f um" \
+  $access_lx $access_ux $channel_ly $channel_uy]
 
 # ----------------------------------------------------------------------------
 # Macros

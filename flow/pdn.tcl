@@ -2,7 +2,7 @@
 # pdn.tcl    Rails, straps and the M8 and M9 top grid
 # ----------------------------------------------------------------------------
 
-foreach name {INPUT_DB OUTPUT_DB REPORT_DIR PDN_STACK_COLUMNS M7_MAX_WIDTH} {
+foreach name {INPUT_DB OUTPUT_DB REPORT_DIR PDN_M5_STRAPS PDN_M6_STRAPS PDN_STACK_COLUMNS M7_MAX_WIDTH} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "pdn: $name is not set (flow/settings.mk or the environment)"
   }
@@ -32,8 +32,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch  0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch  0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
-add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+lassign $::env(PDN_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
+lassign $::env(PDN_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
+add_pdn_stripe  -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe  -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 16.20 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -76,6 +78,40 @@ pdngen
 
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
+}
+
+# The floorplan obstructs the monitor's channel on M6 and its access area
+# on M5 and M6. A supply shape there would stop the SoC's wires.
+set channel_shapes 0
+foreach obstruction [$block getObstructions] {
+  set area  [$obstruction getBBox]
+  set layer [[$area getTechLayer] getName]
+  if {$layer ni {M5 M6}} {
+    continue
+  }
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via    [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        if {$layer in $layers && [$box xMin] < [$area xMax] && [$box xMax] > [$area xMin]
+            && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+          incr channel_shapes
+        }
+      }
+    }
+  }
+}
+puts "pdn: $channel_shapes supply shapes in the monitor's channel and access area"
+if {$channel_shapes > 0} {
+  error "pdn: supply shapes in the monitor's channel"
 }
 
 # M7 is a vertical layer, so a shape's width is its extent in x

@@ -13,16 +13,20 @@ foreach name {INPUT_DB PICTURE} {
 set ::env(QT_QPA_PLATFORM) offscreen
 read_db $::env(INPUT_DB)
 
-# Macros and the keep-out over a map of placement density, with every metal
-# and cut layer hidden. Single cells at this size draw as noise that no PNG
-# compresses, so the density map stands for them.
+# Macros and the keep-out over a map of placement density, with every net
+# hidden. Single cells at this size draw as noise that no PNG compresses, so
+# the density map stands for them. M5 and M6 stay on, so that the monitor's
+# channel and access area show as their obstructions.
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     lappend options -display_option [list Layers/[$layer getName] false]
   }
 }
-lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+foreach group {Power Ground Signal Clock} {
+  lappend options -display_option [list Nets/$group false]
+}
+lappend options -display_option {Layers/M5 true} -display_option {Layers/M6 true}
 lappend options -display_option [list "Heat Maps/Placement Density" true]
 
 gui::set_heatmap Placement GridX 2

@@ -102,7 +102,8 @@ export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+                           PDN_M5_STRAPS PDN_M6_STRAPS
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -110,10 +111,15 @@ FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS
 
 # Cut columns of each M6 to M9 via stack, whose M7 pad is then 0.516 um
 # across. The deck allows 640 nm (M7.W.2).
+# Core straps as width, spacing, pitch and offset in um. The floorplan lays
+# the monitor's channel between them.
+export PDN_M5_STRAPS     = 0.120 0.072 5.40 0.300
+export PDN_M6_STRAPS     = 0.288 0.096 5.40 0.513
+
 export PDN_STACK_COLUMNS = 3
 export M7_MAX_WIDTH      = 0.640
 
-PDN_SETTINGS             = PDN_STACK_COLUMNS M7_MAX_WIDTH
+PDN_SETTINGS             = PDN_M5_STRAPS PDN_M6_STRAPS PDN_STACK_COLUMNS M7_MAX_WIDTH
 
 # ----------------------------------------------------------------------------
 # Scan
