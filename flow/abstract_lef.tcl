@@ -128,14 +128,11 @@ if {$supply_shapes == 0} {
 }
 
 # ----------------------------------------------------------------------------
-# Monitor keep-out
+# Monitor keep-out and channel
 # ----------------------------------------------------------------------------
 
 # The SoC places its thermal and process monitor in the keep-out, where the
-# block has no cells and no wiring below M5. The square is therefore left
-# open on the layers that the floorplan obstructs there (M1 to M4), on the
-# cuts between them, and on V0, which only cells use. V4 stays covered,
-# because the block's M5 straps and signal wires cross the square.
+# block has no cells and no wiring below M5.
 set keepouts {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -148,36 +145,92 @@ if {[llength $keepouts] != 1} {
 set keepout [lindex $keepouts 0]
 set keepout_box [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
 
+# Every routing obstruction of the floorplan is an area that the block leaves
+# to the SoC, and opens on its own layer. These are the square on M1 to M4,
+# the channel on M6 from the east edge and the access area on M5 inside the
+# square, through which the SoC's wires reach the monitor's M4 pins.
 set keepout_layers {}
+array set areas {}
 foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout_box} {
-    lappend keepout_layers [[$box getTechLayer] getName]
+  set box   [$obstruction getBBox]
+  set layer [$box getTechLayer]
+  set area  [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$layer getType] ne "ROUTING"} {
+    error "abstract_lef: obstruction [rect $area] on [$layer getName], routing layers only expected"
   }
+  if {$area eq $keepout_box} {
+    lappend keepout_layers [$layer getName]
+  }
+  lappend areas([$layer getName]) $area
 }
 if {[llength $keepout_layers] == 0} {
   error "abstract_lef: no layer obstructed over the keep-out [rect $keepout_box]"
 }
 
-set open_layers {}
-set below_open  1
-set cut ""
+# A cut opens where the areas of the metal below and above it overlap. V4
+# and V5 thus open over the access area alone, and V6 stays covered. The
+# rest of the square stays covered on V4, because the block's M5 straps and
+# signal wires cross it. Below V0 there are only cells, and it follows M1.
+# Pin openings open no cut.
+set open_areas {}
+set below [list $die_box]
+set cut   ""
 foreach layer [$tech getLayers] {
+  set name [$layer getName]
   if {[$layer getType] eq "CUT"} {
-    set cut [$layer getName]
-  } elseif {[$layer getType] eq "ROUTING"} {
-    set open [expr {[$layer getName] in $keepout_layers}]
-    if {$cut ne "" && $open && $below_open} {
-      lappend openings($cut) $keepout_box
-      lappend open_layers $cut
-    }
-    if {$open} {
-      lappend openings([$layer getName]) $keepout_box
-      lappend open_layers [$layer getName]
-    }
-    set below_open $open
-    set cut ""
+    set cut $name
+    continue
   }
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  set above {}
+  if {[info exists areas($name)]} {
+    set above $areas($name)
+  }
+  if {$cut ne ""} {
+    foreach lower $below {
+      foreach upper $above {
+        set overlap [list [expr {max([lindex $lower 0], [lindex $upper 0])}] \
+                          [expr {max([lindex $lower 1], [lindex $upper 1])}] \
+                          [expr {min([lindex $lower 2], [lindex $upper 2])}] \
+                          [expr {min([lindex $lower 3], [lindex $upper 3])}]]
+        if {[lindex $overlap 0] < [lindex $overlap 2] && [lindex $overlap 1] < [lindex $overlap 3]} {
+          lappend open_areas $cut $overlap
+        }
+      }
+    }
+  }
+  foreach area $above {
+    lappend open_areas $name $area
+  }
+  set below $above
+  set cut   ""
+}
+
+set area_boxes {}
+foreach {name area} $open_areas {
+  lappend openings($name) $area
+  if {$area ni $area_boxes} {
+    lappend area_boxes $area
+  }
+  lappend area_layers($area) $name
+}
+
+# An area inside the square is named the access area, one reaching out of
+# it the channel
+lassign $keepout_box keepout_lx keepout_ly keepout_ux keepout_uy
+set area_lines {}
+foreach area $area_boxes {
+  lassign $area lx ly ux uy
+  if {$area eq $keepout_box} {
+    set label "Monitor keep-out"
+  } elseif {$lx >= $keepout_lx && $ly >= $keepout_ly && $ux <= $keepout_ux && $uy <= $keepout_uy} {
+    set label "Access area"
+  } else {
+    set label "Channel"
+  }
+  lappend area_lines "$label [rect $area] open on $area_layers($area)"
 }
 
 # ----------------------------------------------------------------------------
@@ -185,12 +238,12 @@ foreach layer [$tech getLayers] {
 # ----------------------------------------------------------------------------
 
 # Every routing and cut layer below the supply layer is obstructed over the
-# whole die, less the openings at the signal pins and the keep-out, so that
-# the integrator routes nothing through the block on M1 to M8. M8 holds the block's own
-# straps under the M9 pins and is covered with the rest. On M9 only the
-# columns of the supply straps stay open, so that the integrator can run its
-# own VDD and VSS straps along them and nothing else. V9 and the pad layer
-# above stay open.
+# whole die, less the openings at the signal pins, the keep-out, the channel
+# and the access area, so that the integrator routes nothing else through
+# the block on M1 to M8. M8 holds the block's own straps under the M9 pins
+# and is covered with the rest. On M9 only the columns of the supply straps
+# stay open, so that the integrator can run its own VDD and VSS straps along
+# them and nothing else. V9 and the pad layer above stay open.
 set obstructions {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} {
@@ -213,7 +266,9 @@ foreach layer [$tech getLayers] {
 
 set lef [open $::env(OUTPUT_LEF) w]
 puts $lef "# [file tail $::env(OUTPUT_LEF)], generated by flow/abstract_lef.tcl from commit $::env(RUN_NAME)"
-puts $lef "# Monitor keep-out [rect $keepout_box] open on $open_layers"
+foreach line $area_lines {
+  puts $lef "# $line"
+}
 puts $lef "VERSION 5.8 ;"
 puts $lef "BUSBITCHARS \"\[\]\" ;"
 puts $lef "DIVIDERCHAR \"/\" ;"
@@ -262,4 +317,6 @@ close $lef
 
 puts [format "abstract_lef: %d signal pins, %d supply shapes on %s, %d obstruction rectangles on %d layers" \
   $signals $supply_shapes [$supply_layer getName] $obstruction_count [expr {[llength $obstructions] / 2}]]
-puts "abstract_lef: keep-out [rect $keepout_box] open on $open_layers"
+foreach line $area_lines {
+  puts "abstract_lef: [string tolower $line 0 0]"
+}

@@ -25,6 +25,11 @@ ABSTRACT_SUPPLY_OPENING      = 1.0
 # check finds among the routed design's blockages
 ABSTRACT_KEEPOUT_LAYERS      = V0 M1 V1 M2 V2 M3 V3 M4
 
+# Layers open over the SoC's channel from the east edge to the monitor, and
+# over the access area in the square where its wires drop onto the pins
+ABSTRACT_CHANNEL_LAYERS      = M6
+ABSTRACT_ACCESS_LAYERS       = V4 M5 V5 M6
+
 MODEL_CORNERS                = slow typical fast
 MODEL_LIB_FILES_slow         = $(SLOW_LIB_FILES)
 MODEL_LIB_FILES_typical      = $(TYPICAL_LIB_FILES)
@@ -103,6 +108,7 @@ check-view-ports: $(ABSTRACT_LEF) $(FINAL_NETLIST) $(PHYSICAL_NETLIST) $(TIMING_
 	    --physical-netlist $(PHYSICAL_NETLIST) --physical-cells "$(PHYSICAL_CELLS)" \
 	    --lef $(ABSTRACT_LEF) --tech-lef $(TECH_LEF) --supply-layer $(ABSTRACT_SUPPLY_LAYER) \
 	    --def $(FINAL_DEF) --keepout-layers "$(ABSTRACT_KEEPOUT_LAYERS)" \
+	    --channel-layers "$(ABSTRACT_CHANNEL_LAYERS)" --access-layers "$(ABSTRACT_ACCESS_LAYERS)" \
 	    --top-signal-layer $(ABSTRACT_SIGNAL_LAYER) --signal-opening $(ABSTRACT_SIGNAL_OPENING) \
 	    --supply-opening $(ABSTRACT_SUPPLY_OPENING) --liberty $(TIMING_MODELS) \
 	    2>&1 | tee $(REPORTS)/check_views.rpt

@@ -271,8 +271,32 @@ def check_abstract(args, macro, ports, supply_ports):
         check("obstructions", False, "not checked", "a keep-out in the routed design")
         return
 
-    # Obstructions: whole layers below the supply layer less pin openings and
-    # the keep-out on its own layers, and the supply layer less its strap columns
+    # Channel and access area, the routing blockages besides the keep-out
+    channel_layers = args.channel_layers.split()
+    access_layers = args.access_layers.split()
+    channel_routing = [layer for layer in channel_layers if layer in routing_layers]
+    access_routing = [layer for layer in access_layers if layer in routing_layers and layer not in channel_layers]
+    unknown = sorted(set(layer for layer in channel_layers + access_layers if layer not in layers))
+    others = [(layer, box) for layer, box in layer_blockages if box != keepout]
+    found = {"channel": [box for layer, box in others if layer in channel_routing],
+             "access": [box for layer, box in others if layer in access_routing]}
+    unexpected = [layer for layer, box in others if layer not in channel_routing + access_routing]
+    text = ", ".join(f"{' '.join(routing)} {name} " + (" ".join(" ".join(um(value) for value in box)
+                     for box in found[name]) or "none")
+                     for name, routing in (("channel", channel_routing), ("access", access_routing)))
+    text += f", others {' '.join(unexpected) or 'none'}"
+    if unknown:
+        text += f", unknown layers {' '.join(unknown)}"
+    check("monitor_channel",
+          len(channel_routing) == 1 and len(access_routing) == 1 and len(found["channel"]) == 1
+          and len(found["access"]) == 1 and not unexpected and not unknown,
+          text, f"one on {' '.join(channel_routing)}, one on {' '.join(access_routing)}, no other")
+    areas = [(name, found[name][0], area_layers) for name, area_layers in
+             (("channel", channel_layers), ("access", access_layers)) if len(found[name]) == 1]
+
+    # Obstructions: whole layers below the supply layer less pin openings, the
+    # keep-out, channel and access area on their own layers, and the supply
+    # layer less its strap columns
     keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
     for index, layer in enumerate(layers[:supply_index + 1]):
         obstructions = macro["obstructions"].get(layer, [])
@@ -287,11 +311,15 @@ def check_abstract(args, macro, ports, supply_ports):
         keepout_open_layer = layer in expected
         if keepout_open_layer:
             allowed.append(keepout)
+        demanded = [name for name, box, area_layers in areas if layer in area_layers]
+        allowed += [box for name, box, area_layers in areas if name in demanded]
         open_area = 0.0
         keepout_open = 0.0
+        area_open = {name: 0.0 for name, box, area_layers in areas}
         stray = None
         covered_pin = None
-        for x, y, area in layer_cells(die, obstructions + allowed + pin_boxes + [keepout]):
+        grid = obstructions + allowed + pin_boxes + [keepout] + [box for name, box, area_layers in areas]
+        for x, y, area in layer_cells(die, grid):
             covered = any(inside(x, y, box) for box in obstructions)
             if covered and covered_pin is None and any(inside(x, y, box) for box in pin_boxes):
                 covered_pin = (x, y)
@@ -299,20 +327,31 @@ def check_abstract(args, macro, ports, supply_ports):
                 open_area += area
                 if inside(x, y, keepout):
                     keepout_open += area
+                for name, box, area_layers in areas:
+                    if inside(x, y, box):
+                        area_open[name] += area
                 if stray is None and not any(inside(x, y, box) for box in allowed):
                     stray = (x, y)
         die_area = die[0] * die[1]
         text = (f"{open_area / 1e6:.2f} um2 open ({100 * open_area / die_area:.3f}%) by {len(pin_boxes)} pin shapes, "
                 f"keep-out {100 * keepout_open / keepout_area:.1f}% open")
+        for name, box, area_layers in areas:
+            text += f", {name} {100 * area_open[name] / ((box[2] - box[0]) * (box[3] - box[1])):.1f}%"
         if stray:
             text += f", open at {um(stray[0])} {um(stray[1])}"
         if covered_pin:
             text += f", pin covered at {um(covered_pin[0])} {um(covered_pin[1])}"
         # Elsewhere an opening in the square is a stray one, unless a supply
-        # strap's column crosses it
+        # strap's column or the access area crosses it
         keepout_passed = keepout_open == keepout_area or not keepout_open_layer
-        check(f"obstruction_{layer}", bool(obstructions) and stray is None and covered_pin is None and keepout_passed,
-              text, "covered but for pin openings" + (" and the keep-out" if keepout_open_layer else ""))
+        areas_passed = all(area_open[name] == (box[2] - box[0]) * (box[3] - box[1])
+                           for name, box, area_layers in areas if name in demanded)
+        open_names = ["pin openings"] + (["the keep-out"] if keepout_open_layer else []) + \
+                     [f"the {name} area" if name == "access" else f"the {name}" for name in demanded]
+        limit = "covered but for " + (f"{', '.join(open_names[:-1])} and {open_names[-1]}"
+                                      if len(open_names) > 1 else open_names[0])
+        check(f"obstruction_{layer}", bool(obstructions) and stray is None and covered_pin is None
+              and keepout_passed and areas_passed, text, limit)
     above = [layer for layer in layers[supply_index + 1:] if layer in macro["obstructions"]]
     info(f"layers above {args.supply_layer} with obstructions: {above if above else 'none'}")
 
@@ -376,8 +415,10 @@ def main():
     parser.add_argument("--physical-cells", required=True, help="masters that only the physical netlist holds")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--def", dest="def_file", required=True, help="routed design, for the keep-out's blockages")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed design, for the blockages of the keep-out and channel")
     parser.add_argument("--keepout-layers", required=True, help="layers that the abstract leaves open over the keep-out")
+    parser.add_argument("--channel-layers", required=True, help="layers that the abstract leaves open over the channel")
+    parser.add_argument("--access-layers", required=True, help="layers that the abstract leaves open over the access area")
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--top-signal-layer", required=True)
     parser.add_argument("--signal-opening", required=True, help="widest opening beside a signal pin, um")
