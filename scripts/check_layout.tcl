@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_layout.tcl    Routed design held to SLVT, utilization and keep-out
+# check_layout.tcl    Routed design held to SLVT, utilization, keep-out and channel
 # ----------------------------------------------------------------------------
 
 if {![info exists ::env(INPUT_DB)] || $::env(INPUT_DB) eq ""} {
@@ -39,14 +39,18 @@ if {[info exists ::env(SLVT_LIMIT_PCT)] && $::env(SLVT_LIMIT_PCT) ne ""} {
   set slvt_limit $::env(SLVT_LIMIT_PCT)
 }
 
-# Outline, starting utilization and keep-out from the specification's
-# Floorplan section, in um
+# Outline, starting utilization, keep-out and the monitor's channel from the
+# specification's Floorplan section, in um
 set plan_die          {190.404 126.900}
 set plan_core_inset   1.08
 set plan_utilization  54.0
 set plan_keepout      {95.148 37.935 133.380 76.275}
 set plan_keepout_pct  6.0
 set low_layers        {M1 M2 M3 M4}
+set plan_channel      {125.952 56.257 190.404 60.713}
+set channel_layers    {M6}
+set plan_access       {125.952 56.257 130.800 60.713}
+set access_layers     {V4 M5 V5 M6}
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -92,6 +96,28 @@ if {$probe eq "wire"} {
   $encoder addPoint $probe_x $probe_uy
   $encoder end
   puts "check_layout: probe drew net keepout_probe on M3 across the keep-out"
+}
+
+# CHANNEL_PROBE=wire draws one M6 wire along the monitor's channel, in the
+# session only, so that the channel check is seen to fail
+set channel_probe ""
+if {[info exists ::env(CHANNEL_PROBE)]} {
+  set channel_probe $::env(CHANNEL_PROBE)
+}
+if {$channel_probe ni {"" wire}} {
+  error "check_layout: CHANNEL_PROBE must be wire, not $channel_probe"
+}
+if {$channel_probe eq "wire"} {
+  lassign [lmap value $plan_channel {dbu $value}] channel_lx channel_ly channel_ux channel_uy
+  set channel_y [expr {($channel_ly + $channel_uy) / 2}]
+  set net [odb::dbNet_create $block channel_probe]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath [$tech findLayer M6] ROUTED
+  $encoder addPoint $channel_lx $channel_y
+  $encoder addPoint $channel_ux $channel_y
+  $encoder end
+  puts "check_layout: probe drew net channel_probe on M6 along the channel"
 }
 
 # ----------------------------------------------------------------------------
@@ -314,6 +340,243 @@ if {$supply_shapes == 0} {
 } else {
   check keepout_supply_wires [expr {$inside_supply == 0}] \
     "$inside_supply shapes inside" "none on M1 to M4"
+}
+
+# ----------------------------------------------------------------------------
+# Channel to the monitor
+# ----------------------------------------------------------------------------
+
+set channel_box        [lmap value $plan_channel {dbu $value}]
+set access_box         [lmap value $plan_access {dbu $value}]
+set obstruction_boxes  [dict create M5 {} M6 {}]
+foreach obstruction [$block getObstructions] {
+  set box   [$obstruction getBBox]
+  set layer [[$box getTechLayer] getName]
+  if {$layer in {M5 M6}} {
+    dict lappend obstruction_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    puts [format "check_layout: obstruction %s x %.3f to %.3f, y %.3f to %.3f um" \
+      $layer [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+  }
+}
+set channel_found [expr {$channel_box in [dict get $obstruction_boxes M6]}]
+set access_found  [expr {$access_box in [dict get $obstruction_boxes M5]}]
+check channel_blockages [expr {$channel_found && $access_found}] \
+  [format "channel %s, access %s (%d M6, %d M5 found)" \
+    [expr {$channel_found ? "found" : "missing"}] [expr {$access_found ? "found" : "missing"}] \
+    [llength [dict get $obstruction_boxes M6]] [llength [dict get $obstruction_boxes M5]]] \
+  [format "M6 x %.3f to %.3f, M5 x %.3f to %.3f, y %.3f to %.3f um" \
+    {*}[lmap i {0 2} {lindex $plan_channel $i}] {*}[lmap i {0 2 1 3} {lindex $plan_access $i}]]
+
+# A shape counts on its own layer, and a via by each of its cut, bottom and
+# top boxes, so a V6 via whose M7 pad alone reaches into the channel is no
+# fault
+set reach [list [expr {min([lindex $channel_box 0], [lindex $access_box 0])}] \
+                [expr {min([lindex $channel_box 1], [lindex $access_box 1])}] \
+                [expr {max([lindex $channel_box 2], [lindex $access_box 2])}] \
+                [expr {max([lindex $channel_box 3], [lindex $access_box 3])}]]
+set open_layers [lsort -unique [concat $channel_layers $access_layers]]
+
+proc in_channel {layer lx ly ux uy} {
+  global channel_box channel_layers access_box access_layers
+  foreach {layers area} [list $channel_layers $channel_box $access_layers $access_box] {
+    lassign $area area_lx area_ly area_ux area_uy
+    if {$layer in $layers && $lx < $area_ux && $ux > $area_lx && $ly < $area_uy && $uy > $area_ly} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set via_boxes [dict create]
+proc via_layer_boxes {via} {
+  global via_boxes
+  if {![dict exists $via_boxes $via]} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set via_boxes $via $boxes
+  }
+  return [dict get $via_boxes $via]
+}
+
+proc via_in_channel {via x y} {
+  foreach box [via_layer_boxes $via] {
+    lassign $box layer lx ly ux uy
+    if {[in_channel $layer [expr {$lx + $x}] [expr {$ly + $y}] [expr {$ux + $x}] [expr {$uy + $y}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc box_in_channel {box} {
+  return [in_channel [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Signal and clock wires
+set channel_wired  0
+set channel_nets   [dict create]
+set channel_shapes 0
+set iterator       [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr channel_wired
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![overlaps $shape {*}$reach]} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        set inside [via_in_channel $via [$point getX] [$point getY]]
+      } else {
+        set inside [box_in_channel $shape]
+      }
+      if {$inside} {
+        incr channel_shapes
+        dict incr channel_nets [$net getName]
+      }
+    }
+  }
+}
+
+# Supply straps, rails and their vias
+set channel_supply     0
+set channel_supply_all 0
+set supply_nets        [dict create]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      incr channel_supply_all
+      if {![overlaps $box {*}$reach]} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set inside [via_in_channel $via {*}[$box getViaXY]]
+      } else {
+        set inside [box_in_channel $box]
+      }
+      if {$inside} {
+        incr channel_supply
+        dict incr supply_nets [$net getName]
+      }
+    }
+  }
+}
+
+# Cells, fill, decap, taps and macros, by their masters' pins and
+# obstructions placed with each instance's transform
+set master_boxes [dict create]
+proc master_layer_boxes {master} {
+  global master_boxes open_layers
+  if {![dict exists $master_boxes $master]} {
+    set geometry [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend geometry {*}[$mpin getGeometry]
+      }
+    }
+    set boxes {}
+    foreach box $geometry {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        foreach via_box [via_layer_boxes [$box getTechVia]] {
+          lassign $via_box layer lx ly ux uy
+          lappend boxes [list $layer [expr {$lx + $x}] [expr {$ly + $y}] [expr {$ux + $x}] [expr {$uy + $y}]]
+        }
+      } else {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set master_boxes $master {}
+    foreach box $boxes {
+      if {[lindex $box 0] in $open_layers} {
+        dict lappend master_boxes $master $box
+      }
+    }
+  }
+  return [dict get $master_boxes $master]
+}
+
+set channel_insts [dict create]
+set inst_shapes   0
+foreach inst [$block getInsts] {
+  if {![overlaps [$inst getBBox] {*}$reach]} {
+    continue
+  }
+  set boxes [master_layer_boxes [$inst getMaster]]
+  if {[llength $boxes] == 0} {
+    continue
+  }
+  set transform [$inst getTransform]
+  foreach box $boxes {
+    lassign $box layer lx ly ux uy
+    set lower [odb::new_Point $lx $ly]
+    set upper [odb::new_Point $ux $uy]
+    $transform apply $lower
+    $transform apply $upper
+    if {[in_channel $layer [expr {min([$lower getX], [$upper getX])}] [expr {min([$lower getY], [$upper getY])}] \
+                           [expr {max([$lower getX], [$upper getX])}] [expr {max([$lower getY], [$upper getY])}]]} {
+      incr inst_shapes
+      dict incr channel_insts [$inst getName]
+    }
+  }
+}
+
+# Block pins and metal fill
+set channel_pins   0
+set channel_bterms [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlaps $box {*}$reach] && [box_in_channel $box]} {
+        incr channel_pins
+        dict incr channel_bterms [$bterm getName]
+      }
+    }
+  }
+}
+set channel_fill 0
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  if {[in_channel [[$fill getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
+    incr channel_fill
+  }
+}
+
+set channel_text [format "wires %d nets, supply %d, instances %d, pins %d, fill %d" \
+  [dict size $channel_nets] $channel_supply [dict size $channel_insts] $channel_pins $channel_fill]
+set channel_limit "none on M6 in the channel, V4 to M6 in the access area"
+if {$channel_wired == 0} {
+  check channel_shapes 0 "no routed nets, $channel_text" $channel_limit
+} elseif {$channel_supply_all == 0} {
+  check channel_shapes 0 "no supply wires, $channel_text" $channel_limit
+} else {
+  check channel_shapes [expr {$channel_shapes + $channel_supply + $inst_shapes + $channel_pins + $channel_fill == 0}] \
+    $channel_text $channel_limit
+}
+puts [format "check_layout: info channel shapes %d of wires, %d of supply, %d of instances (%d routed nets, %d supply shapes)" \
+  $channel_shapes $channel_supply $inst_shapes $channel_wired $channel_supply_all]
+set offenders [concat [lmap name [dict keys $channel_nets] {list net $name}] \
+                      [lmap name [dict keys $supply_nets] {list "supply net" $name}] \
+                      [lmap name [dict keys $channel_insts] {list instance $name}] \
+                      [lmap name [dict keys $channel_bterms] {list pin $name}]]
+foreach offender [lrange $offenders 0 9] {
+  puts "check_layout: in the channel [join $offender]"
 }
 
 # ----------------------------------------------------------------------------
