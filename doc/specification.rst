@@ -625,6 +625,50 @@ outward to the placement grid, to x 95.148 to 133.380 µm and y 37.935 to
 routing obstruction. The rows, and with them the M1 and M2 rails, end at its
 edge. M5 to M7 signals and the M5 and higher straps may cross it.
 
+Channel to the monitor
+----------------------
+
+The SoC reaches the monitor's pins through a channel that the block leaves
+free on M6, from inside the square to the east edge. The east edge carries
+no pin below the TX output, which starts at 65% of the height, so the
+channel meets no interface. The south edge is nearer, about 38 µm from the
+square against about 57 µm, but it holds ``clk_core`` at x 93 to 97 µm
+under the square, the clock root above it and the scan pins, and a channel
+there would cut the FFT's south band across its data flow. M6 is the one
+horizontal layer between M5 and M7, so the channel runs on it. The block's
+M5 and M7 wires pass under and over it, and M6 used 8.4% of its
+global-route capacity before the channel existed (run 11).
+
+The channel fills the gap between the two M6 strap pairs nearest the
+square's centre line, less 136 nm on each side (the wide-metal spacing of
+72 nm and one track), because pdngen cuts back a strap that touches an
+obstruction's spacing halo. No strap therefore enters it. It holds 69 M6
+tracks at 64 nm. The SoC needs 32 of them for signals, and 6 for a ``VDD``
+and ``VSS`` pair of 120 nm wires, as wide as the block's M5 straps, with
+their spacing, which leaves 31 tracks spare.
+
+Inside the square an access area between two M5 strap pairs is open on M5
+and M6 and on the cuts V4 and V5, so that the SoC's wires drop from the
+channel onto the monitor's M4 pins. The monitor's pins must lie under it.
+The monitor takes its supply through the channel from the SoC's grid, not
+from a via landing on the block's straps, so that its current stays out of
+the block's IR drop budget and its supply stays apart from the block's
+switching noise.
+
+The floorplan draws an M6 obstruction over the channel and an M5 one over
+the access area, computed by query from the keep-out and from the strap
+figures of the power grid stage. The figures follow.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Channel, M6                    x 125.952 to 190.404 µm, y 56.257 to 60.713 µm
+Access area, V4, M5, V5, M6    x 125.952 to 130.800 µm, y 56.257 to 60.713 µm
+East edge stretch              y 56.257 to 60.713 µm at x 190.404 µm
+M6 tracks                      69 at 64 nm
+M5 tracks in the access area   101 at 48 nm
+=============================  ===============================================
+
 Macros and data flow
 --------------------
 
@@ -715,6 +759,12 @@ across, within the deck's 640 nm limit on an M7 shape's width. Pads as wide
 as the M9 straps broke that limit in run 06 (145 markers). The static drop
 must stay within 3% of the supply on VDD and on VSS, and run 11 reads 0.91%
 with the grid fed over the M9 pins.
+
+No strap enters the monitor's channel or its access area. The M6 straps
+run on either side of the channel, and eleven M5 strap pairs cross under it
+east of the access area on M5, which the channel leaves to the block. The grid
+stage fails if a supply shape lands on M6 in the channel or on M5 or M6 in
+the access area.
 
 Routing and final views
 =======================
