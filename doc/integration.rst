@@ -12,13 +12,13 @@ macros inside it. The SoC places two instances, one for each 80 MHz carrier.
 Each instance has its own clock, reset, register, scan and supply pins, and
 its own keep-out for a thermal and process monitor.
 
-Every measured figure in this datasheet comes from run 11, which built the
-RTL and flow of commit b25d498 by one ``make signoff`` from a clean checkout.
+Every measured figure in this datasheet comes from run 14, which built the
+RTL and flow of commit e6b755f by one ``make signoff`` from a clean checkout.
 The figures are taken from its routed design, its build reports and its
 sign-off run, and each is marked with the run. The hand-off views of section
-10 were written from the same routed database. Limits are the
-specification's. Run 11 is signed off, and section 11 lists what stays open
-or rests on estimates.
+10 were written from the database of its ECO stage, which repairs hold on
+the routed design. Limits are the specification's. Run 14 is signed off, and
+section 11 lists what stays open or rests on estimates.
 
 Outline and pins
 ================
@@ -31,11 +31,11 @@ datasheet are in the block's own frame, with the origin at the south-west
 corner and orientation N.
 
 ========================  ===============================================================
-Item                      Value (run 11)
+Item                      Value (run 14)
 ========================  ===============================================================
 Die                       190.404 × 126.900 µm (24,162 µm²)
 Core                      188.244 × 124.740 µm, inset 1.08 µm on every side
-Signal routing            M2 to M7, clocks on M4 to M7
+Signal routing            M2 to M7, clock nets as well
 Supply grid               M1 and M2 rails, M5 and M6 straps, M8 and M9 grid
 Signal pins               M4 on the west and east edges, M5 on the north and south edges
 Supply pins               M9 straps over the block
@@ -62,7 +62,7 @@ and south edges. The stretches below give the first and last pin centre.
      - Pins
      - Edge
      - Layer
-     - Stretch (µm, run 11)
+     - Stretch (µm, run 14)
    * - ``sense_*``
      - 36
      - west
@@ -122,7 +122,7 @@ belongs to the block. Both layers use the same settings, a 1.6 µm strap every
 first ``VSS`` strap is centred 2.0 µm inside the core edge.
 
 =====  ==========  ===  ======  ===========  ======  =============================  ===========
-Layer  Direction   Net  Width   Pitch        Count   Centres (µm, run 11)           Use
+Layer  Direction   Net  Width   Pitch        Count   Centres (µm, run 14)           Use
 =====  ==========  ===  ======  ===========  ======  =============================  ===========
 M9     vertical    VSS  1.6 µm  16.2 µm      12      x = 3.08 + 16.2 k,             pin
                                                      y 1.071 to 125.937
@@ -145,7 +145,7 @@ Inside the block, M5 straps (0.120 µm, every 5.4 µm, and every 2.7 µm over
 the state memories) and M6 straps (0.288 µm, every 5.4 µm) carry the supply
 from the M8 and M9 grid down to the M1 and M2 rails. Where an M6 strap
 crosses an M9 strap of its net, a via stack joins them with at most three
-columns of cuts. Its M7 pad is therefore 0.516 µm across (run 11), within
+columns of cuts. Its M7 pad is therefore 0.516 µm across (run 14), within
 the 640 nm that the kit's rules allow as the width of M7.
 
 IR drop
@@ -158,7 +158,7 @@ each net, at TT and with the workload power of section 9. The drop along the
 SoC's M9 straps and above, down to the block's pins, is the SoC's share.
 
 =====  ======================  ======================  ======================
-Rail   Block's drop (run 11)   Worst place (µm)        Left for the SoC grid
+Rail   Block's drop (run 14)   Worst place (µm)        Left for the SoC grid
 =====  ======================  ======================  ======================
 VDD    0.91% (6.35 mV)         (61.996, 42.24)         2.09%
 VSS    0.88% (6.13 mV)         (138.424, 104.496)      2.12%
@@ -177,7 +177,7 @@ monitor. It is 6% of the die, centred at 60% of the width and 45% of the
 height, computed from the die and rounded outward to the placement grid.
 
 =========================  ====================================================
-Item                       Value (run 11)
+Item                       Value (run 14)
 =========================  ====================================================
 Square                     x 95.148 to 133.380 µm, y 37.935 to 76.275 µm
 Share of the die           6.07%
@@ -197,12 +197,41 @@ M8 and M9                            the block's supply grid
 ===================================  ==========================================================
 
 The monitor may therefore place its cells and route on M1 to M4 within the
-square, and on nothing above M4. The abstract leaves the same layers open
-there (section 10.1). The layout check of run 11 found no cell, fill or
-decap and no M1 to M4 wire or supply shape of the block in the square. Note
-that the block keeps no channel from the square to its edges and reserves no
-track above M4, so the monitor's signal and supply connections have no path
-that the block provides (section 11).
+square. Above M4 it reaches the SoC only through the channel below. The
+abstract leaves the same layers open there (section 10.1). The layout check
+of run 14 found no cell, fill or decap and no M1 to M4 wire or supply shape
+of the block in the square.
+
+Channel to the monitor
+----------------------
+
+The block leaves the SoC a channel on M6 from the monitor's square to the
+east edge, and an access area in the square where the SoC's wires drop onto
+the monitor's M4 pins. The figures below are for the block in orientation N,
+with the origin at its lower left corner.
+
+=============================  ====================================================
+Item                           Value (run 14)
+=============================  ====================================================
+East edge stretch              y 56.257 to 60.713 µm at x 190.404 µm, no pin there
+Channel                        x 125.952 to 190.404 µm, y 56.257 to 60.713 µm, on M6
+Tracks                         69 M6 tracks at 64 nm
+Access area                    x 125.952 to 130.800 µm, y 56.257 to 60.713 µm
+Layers in the access area      V4, M5, V5 and M6, with M4 below open over the square
+Supply                         ``VDD`` and ``VSS`` of the SoC, run through the channel
+=============================  ====================================================
+
+The channel is sized for 32 signal wires and a ``VDD`` and ``VSS`` pair of
+120 nm wires with 72 nm of spacing, which take 38 of the 69 tracks. The
+monitor's signal and supply pins must lie on M4 under the access area. The
+SoC routes along the channel on M6 only. The block's M5 and M7 wires and
+eleven pairs of its M5 straps cross under and over the channel, and its M6
+straps run 136 nm from each side of it, so the SoC's wires keep the kit's
+spacing to them. The monitor takes its supply from the SoC's grid through
+the channel, because the block offers no supply landing in the square and
+its own IR drop budget does not cover the monitor's current. The layout
+check of run 14 found no shape of the block on M6 in the channel and none
+on V4 to M6 in the access area.
 
 Clocks and resets
 =================
@@ -230,12 +259,12 @@ gives at each corner (SS at 0.63 V and 100 °C, TT at 0.70 V, FF at 0.77 V
 and 0 °C).
 
 ========================================  ============  ============  ============
-Figure (run 11)                           SS            TT            FF
+Figure (run 14)                           SS            TT            FF
 ========================================  ============  ============  ============
-``clk_core`` mean arrival at registers    282.9 ps      207.5 ps      165.9 ps
-``clk_core`` spread over its registers    39.9 ps       31.2 ps       27.8 ps
-``clk_core`` worst port register          22.7 ps       18.7 ps       16.4 ps
-``clk_reg`` mean arrival at registers     89.4 ps       63.5 ps       49.8 ps
+``clk_core`` mean arrival at registers    283.9 ps      208.3 ps      166.4 ps
+``clk_core`` spread over its registers    41.3 ps       31.0 ps       27.7 ps
+``clk_core`` worst port register          23.0 ps       19.0 ps       16.7 ps
+``clk_reg`` mean arrival at registers     89.4 ps       63.5 ps       49.7 ps
 ========================================  ============  ============  ============
 
 The spread is the difference between the earliest and the latest arrival at
@@ -243,9 +272,9 @@ a register. The worst port register is the largest distance from the mean
 among the 218 registers that ``clk_core`` ports meet, against a limit of 5%
 of the period (47.05 ps). All 218 stay within it at every corner. The worst,
 the TX input register ``u_tx_mask.input_entry_1[11]``, has its clock at
-305.6 ps at SS against the mean of 282.9 ps. The 80 port registers of
-``clk_reg`` stay within 2.9 ps of their mean at SS. The ``clk_core`` slew is
-at most 41.0 ps at TT against a limit of 60 ps (run 11). Timing inside the block allows 28 ps of setup
+306.8 ps at SS against the mean of 283.9 ps. The 80 port registers of
+``clk_reg`` stay within 2.8 ps of their mean at SS. The ``clk_core`` slew is
+at most 41.0 ps at TT against a limit of 60 ps (run 14). Timing inside the block allows 28 ps of setup
 and 8 ps of hold uncertainty and derates of 5% on cells and nets, 10% on the
 SRAM macros.
 
@@ -271,7 +300,7 @@ logic behind it is in reset. The resets are sequenced as follows.
 1. At power-up, hold both resets low with both clocks running. The testbench
    holds both for 36 core cycles before the first release, and the
    gate-level runs of the final netlist from random and all-ones starts pass
-   with that (run 11).
+   with that (run 14).
 2. Release the resets in either order and at any phase. Each release takes
    effect after two rising edges of its own clock. A register request that
    waits while the core is in reset is served once the core is out of reset,
@@ -345,24 +374,24 @@ uncertainty and derates of section 5.1.
 
 =================  =========  ===================  ===================  ==============================
 Ports              Direction  Setup at SS          Hold at FF           Worst pin (setup, hold)
-                              (run 11)             (run 11)
+                              (run 14)             (run 14)
 =================  =========  ===================  ===================  ==============================
-``sense_*``        in         325.8 ps             24.4 ps              ``sense_tdata[23]``,
+``sense_*``        in         325.8 ps             23.9 ps              ``sense_tdata[23]``,
                                                                         ``sense_tdata[25]``
-``sense_tready``   out        394.5 ps             54.2 ps
-``txin_*``         in         134.5 ps             19.5 ps              ``txin_tvalid``,
+``sense_tready``   out        392.6 ps             55.3 ps
+``txin_*``         in         134.4 ps             21.0 ps              ``txin_tvalid``,
                                                                         ``txin_tdata[18]``
-``txin_tready``    out        243.4 ps             81.4 ps
-``txout_tready``   in         130.0 ps             18.7 ps
-``txout_*``        out        376.2 ps             51.3 ps              ``txout_tvalid``,
+``txin_tready``    out        239.8 ps             82.8 ps
+``txout_tready``   in         128.6 ps             19.0 ps
+``txout_*``        out        376.8 ps             51.0 ps              ``txout_tvalid``,
                                                                         ``txout_tlast``
-``status_*``       out        162.1 ps             52.1 ps              ``status_data[63]``,
+``status_*``       out        164.0 ps             52.7 ps              ``status_data[63]``,
                                                                         ``status_data[16]``
-``reg_*``          in         2,036.6 ps           15.7 ps              ``reg_wdata[7]``,
+``reg_*``          in         2,036.7 ps           16.7 ps              ``reg_wdata[7]``,
                                                                         ``reg_addr[1]``
-``reg_*``          out        2,004.3 ps           49.7 ps              ``reg_rdata[1]``, ``reg_ack``
-``scan_in``        in         6,757.8 ps           13.8 ps              ``scan_in[0]``, ``scan_in[11]``
-``scan_out``       out        6,763.2 ps           43.4 ps              ``scan_out[11]``, ``scan_out[10]``
+``reg_*``          out        2,006.6 ps           49.6 ps              ``reg_rdata[1]``, ``reg_ack``
+``scan_in``        in         6,758.2 ps           13.8 ps              ``scan_in[0]``, ``scan_in[11]``
+``scan_out``       out        6,763.5 ps           43.5 ps              ``scan_out[11]``, ``scan_out[10]``
 =================  =========  ===================  ===================  ==============================
 
 ``txout_tready`` has the smallest setup slack of the ports. Its path at SS
@@ -378,7 +407,7 @@ The block has 12 chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The chains are stitched by location after global
 placement, and each stays within one clock. ASAP7's scan flip-flops have
 only an inverted output, so a chain of odd length returns its input
-inverted. The chains of run 11 follow, with the polarity that the shift
+inverted. The chains of run 14 follow, with the polarity that the shift
 simulation saw at the final netlist.
 
 =====  ==========  ===========  ===========
@@ -399,7 +428,7 @@ Chain  Clock       Flip-flops   Polarity
 =====  ==========  ===========  ===========
 
 The 14 synchronizer, reset-synchronizer and asynchronously cleared handshake
-flip-flops are on no chain. In run 11 a random stream passed through all 12
+flip-flops are on no chain. In run 14 a random stream passed through all 12
 chains of the final netlist at 10 ns with no mismatch.
 
 Register port handshake
@@ -461,7 +490,7 @@ two register stages to the TX mask, as a page access does. A swap and a page
 write performed in one core cycle therefore meet a symbol boundary together,
 as the interface datasheet's section on page writes, swaps and symbol
 boundaries gives. The testbench's swap boundary run passes on the final
-netlist too (run 11).
+netlist too (run 14).
 
 Power at TT
 ===========
@@ -474,7 +503,7 @@ by their Liberty and by the specification's estimates of 3.5 mW for each
 ``fakeram_256x64`` and 2 mW for each ``fakeram7_256x32``.
 
 ====================================================  ====================
-Part                                                  Power at TT (run 11)
+Part                                                  Power at TT (run 14)
 ====================================================  ====================
 Clock tree                                            7.4 mW
 Sequential cells                                      10.8 mW
@@ -484,7 +513,7 @@ SRAMs by estimate (6 × 3.5 mW and 2 × 2 mW)           25.0 mW
 Total of one instance                                 81.1 mW
 ====================================================  ====================
 
-Leakage (1.1 mW in run 11, 1.0 mW of it in the SRAMs' Liberty) is included
+Leakage (1.1 mW in run 14, 1.0 mW of it in the SRAMs' Liberty) is included
 in the parts above.
 
 Hand-off
@@ -493,8 +522,8 @@ Hand-off
 Views
 -----
 
-The block is handed off as the views below, all written from run 11's
-routed database. The abstract, the Liberty views, the physical netlist and
+The block is handed off as the views below, all written from run 14's
+post-ECO database. The abstract, the Liberty views, the physical netlist and
 the SDC files name the script and the commit that wrote them on their first
 line. Each view was checked as it was built, the abstract, the Liberty views
 and the physical netlist against the netlist and the DEF, and each SDC file
@@ -516,8 +545,8 @@ against the source constraints (section 10.2). Every check passed.
    * - ``final.v``
      - logical netlist, without fill, decap and tap cells
    * - ``final_physical.v``
-     - netlist of every cell, with the 40,041 fill, 41,042 decap and 3,358
-       tap cells of run 11, and with ``VDD`` and ``VSS`` as ports that every
+     - netlist of every cell, with the 40,042 fill, 41,039 decap and 3,358
+       tap cells of run 14, and with ``VDD`` and ``VSS`` as ports that every
        cell's supply pins connect to, for LVS
    * - ``final.spef``
      - parasitics by the kit's single set of extraction rules, which serves
@@ -530,7 +559,9 @@ against the source constraints (section 10.2). Every check passed.
 The abstract obstructs every routing and cut layer from M1 to M8 over the
 whole outline, except for an opening at each signal pin by its layer's
 spacing. Over the monitor's square, M1 to M4 and the cuts V0 to V3 are left
-open, while V4 and the layers above stay obstructed. M9 is obstructed except
+open, and V4 and the layers above stay obstructed except in the access area,
+where V4, M5, V5 and M6 are open. M6 is also open over the channel to the
+east edge (section 4.1). M9 is obstructed except
 for twelve columns 6.4 µm wide that run the full height, each holding one
 ``VSS`` and one ``VDD`` strap with 1.0 µm of clearance beside them. The SoC
 can therefore run its own M9 supply straps along the block's pins and no
@@ -559,11 +590,11 @@ later than the data does. The clock-to-output figures are at 5.76 fF, the
 table point nearest the 5 fF load of the block's constraints.
 
 =======================================  ==================  ==================  ==================
-Arc (run 11), rise and fall              SS                  TT                  FF
+Arc (run 14), rise and fall              SS                  TT                  FF
 =======================================  ==================  ==================  ==================
-``sense_tdata[0]`` setup to clk_core     −95.5, −85.4 ps     −85.9, −84.5 ps     −78.6, −79.3 ps
-``sense_tdata[0]`` hold to clk_core      123.5, 120.8 ps     105.1, 107.7 ps     93.6, 100.7 ps
-``txout_tvalid`` clock to output         394.7, 389.9 ps     292.4, 289.9 ps     233.2, 232.3 ps
+``sense_tdata[0]`` setup to clk_core     −96.3, −86.2 ps     −86.7, −85.3 ps     −79.4, −80.1 ps
+``sense_tdata[0]`` hold to clk_core      124.5, 121.8 ps     105.9, 108.6 ps     94.4, 101.5 ps
+``txout_tvalid`` clock to output         395.0, 390.2 ps     292.6, 290.1 ps     233.4, 232.6 ps
 =======================================  ==================  ==================  ==================
 
 ``sense_tdata[0]`` meets the port register ``u_sense_input.port_beat[0]``,
@@ -580,7 +611,7 @@ Its port budgets are written as numbers. An input delay is the budget plus
 the arrival at a reference register's clock pin near the mean of section
 5.1, and an output delay is the budget less that arrival, with the late
 arrival for ``-max`` and the early one for ``-min``. Each file states its
-reference pins and arrivals in its header. Timed alone on run 11's database,
+reference pins and arrivals in its header. Timed alone on run 14's database,
 each file gave the same worst and total slack, endpoint count and slack at
 every port as the block's source constraints, within 0.01 ps.
 
@@ -591,12 +622,13 @@ The SRAMs have typical-only views in the kit, so every figure that rests on
 them is an estimate. These are the following.
 
 * Timing of paths to and from the SRAMs, which carries a 10% derate. In run
-  11 the worst such path has 290.7 ps of setup slack at SS, from the read
+  14 the worst such path has 287.4 ps of setup slack at SS, from the read
   data of the page SRAM ``u_tx_mask.u_page_a`` to the TX gain registers, and
-  the worst hold slack is 6.5 ps at FF, at a write data input of the state
-  SRAM ``u_pfb_fir.u_state_e2``. Both were timed with the hand-off SDC of
-  their corner on run 11's database, since the sign-off lists only the worst
-  path of each endpoint.
+  the worst hold slack is 5.3 ps at FF, at a write data input of the state
+  SRAM ``u_pfb_fir.u_state_o1``. Both were timed with the hand-off SDC of
+  their corner on run 14's database, since the sign-off lists only the worst
+  path of each endpoint. The hold path is also the block's worst hold path
+  at FF in the sign-off, so the block's hold margin is an estimate too.
 * The power of section 9 and the IR drop of section 3.2.
 * The SRAM areas of the GDS, which are empty, so DRC and LVS took the SRAMs as
   their LEF pins alone.
@@ -604,68 +636,55 @@ them is an estimate. These are the following.
 Open items
 ==========
 
-Run 11 ends its sign-off with ``SIGNOFF PASS``. Its 27 applicable checks
-passed. Seven did not apply, each for a stated reason. The lock check found no
-locked copy beside the clean checkout to compare with, and it passes when
-run in the repository. The configuration freezes nothing, the
-kit has no antenna rules, no rebuilt view and no hardened block without a
-netlist are listed, and no fault is listed for the run. The record check did
-not compare, since the same run wrote its 18 figures as the block's recorded
-sign-off figures. The project's own checks passed on the same build, the scan
-shift through all 12 chains, the reset four-state check, the layout check
-(SLVT cells 5.03%, utilization 58.24%) and the accumulator loop, with 326.3 ps
-of setup slack at SS.
+Run 14 ends its sign-off with ``SIGNOFF PASS``. Its 29 applicable checks
+passed, lock and record among them. Five did not apply, each for a stated
+reason. The configuration freezes nothing, the kit has no antenna rules, no
+rebuilt view and no hardened block without a netlist are listed, and no
+fault is listed for the run. The record check held the run's figures within
+2% of the block's recorded sign-off figures. The project's own checks passed
+on the same build, the scan shift through all 12 chains, the reset
+four-state check, the layout check (SLVT cells 5.03%, utilization 58.24%,
+keep-out and channel) and the accumulator loop, with 327.0 ps of setup
+slack at SS.
 
-Run 11 differs from run 09 in three flow stages. The clock tree is built
-without the tree builder's obstruction-aware mode, which had moved branch
-points inside the keep-out to its edge and so clocked the upper right of the
-block late. Placement repair keeps a margin of 20% on slew and capacitance.
-The global-route stage repairs slew, capacitance and hold again on the routed
-estimate. These closed the maximum slew and ``clk_core`` port skew misses of
-run 09. No entry stands in the block's list of known misses.
+Run 14 differs from run 11 in the channel of section 4.1 and in its ECO
+stage, whose database gives the views. The stage added 8 hold buffers on
+run 14's routed database and routed them and 150 nets near them again to
+zero markers. No entry stands in the block's list of known misses.
 
-The sign-off slacks of run 11 follow. Hold is the same in both modes.
+The sign-off slacks of run 14 follow. Hold is the same in both modes.
 
 =============  ============  ============  ============
 Check          SS            TT            FF
 =============  ============  ============  ============
-Setup, func    38.6 ps       225.4 ps      274.8 ps
-Setup, shift   488.9 ps      599.7 ps      661.2 ps
-Hold           26.7 ps       14.6 ps       3.9 ps
+Setup, func    44.2 ps       225.4 ps      274.9 ps
+Setup, shift   494.9 ps      605.5 ps      667.1 ps
+Hold           27.0 ps       15.6 ps       5.3 ps
 =============  ============  ============  ============
 
 The worst setup path at SS runs inside the FFT's first twiddle multiplier,
 from ``u_fft64.u_twiddle_1.rom_data_imag[2]`` to
 ``u_fft64.u_twiddle_1.imag_by_imag_high[18]``. Every ``clk_core`` port
 register stays within the 5% port skew limit (section 5.1). No pin exceeds
-the 320 ps slew limit, and the worst slew is 265.2 ps at FF. The DRC deck
+the 320 ps slew limit, and the worst slew is 282.2 ps at FF. The DRC deck
 found no marker beyond those of stock blocks in the windows that it read,
-and LVS found no open or short (run 11).
+and LVS found no open or short (run 14).
 
-The items below stand open. The first two concern the block's margins and
-its flow, the next four rest on what the kit and the checks provide, and the
-last concerns the SoC.
+The items below stand open. The first concerns the block's margin, and the
+others rest on what the kit and the checks provide.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State (run 11)
+     - State (run 14)
    * - Hold at FF
-     - 3.9 ps, at the scan data input of ``u_status_output.energy[142]``
-       from ``u_subband_energy.energy_accumulator[129]``. The tree and
-       global-route stages repair hold with a margin of 15 ps, and the
-       routed parasitics leave 3.9 ps of it, so hold has little margin for
-       a different extraction. The ECO stage repairs hold to 10 ps on the
-       routed database, and its database of run 13 has 10.0 ps.
-   * - ECO stage
-     - The views of this datasheet come from the detailed route of run 11.
-       The ECO stage now routes its changes to zero markers. On run 11's
-       routed database it added 23 hold buffers, and its database ends
-       ``SIGNOFF PASS`` with hold at +10.0 ps at FF (run 13). Later builds
-       write the views from that database, and no clean ``make signoff``
-       has been made with the stage yet.
+     - 5.3 ps, at the write data input ``wd_in[36]`` of the state SRAM
+       ``u_pfb_fir.u_state_o1``, a path that rests on the SRAM's
+       typical-only view. The ECO stage repaired hold to 10 ps on its own
+       estimate, and its extraction after routing reads 5.3 ps. The stage
+       repairs once, before it routes, and the cause was not traced.
    * - Liberty derates
      - The Liberty views carry neither the timing derates nor the clock
        uncertainty of the constraints. Their setup and hold arcs are
@@ -682,8 +701,4 @@ last concerns the SoC.
      - The SRAMs have typical-only views. Timing to and from them, the power
        of section 9 and the IR drop of section 3.2 rest on those views and on
        the specification's power estimates (section 10.3).
-   * - Monitor connections
-     - The block offers the monitor M1 to M4 inside its square, and no
-       channel to the edges and no free track above M4. The monitor
-       therefore has no routing path out of its square below M5. How its
-       signals and supply reach it is not settled.
+
