@@ -769,9 +769,10 @@ the access area.
 Routing and final views
 =======================
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. Fill and decap cells
-go in ahead of the detailed router, so that it routes round them and no cell
-is added next to a finished wire. The kit's technology LEF has no antenna
+Signals are routed on M2 to M7. Global route keeps clock nets on M4 to M7,
+and the detailed router reaches their pins through M1 to M3. Fill and decap
+cells go in ahead of the detailed router, so that it routes round them and
+no cell is added next to a finished wire. The kit's technology LEF has no antenna
 rules, so the antenna check finds nothing and no diode is added.
 
 Placement repair keeps a margin of 20% of the slew and capacitance limits,
