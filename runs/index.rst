@@ -16,7 +16,8 @@ the commit named and flow scripts from before their first commit, and runs
 the commit named and of later commits, as its record says. Run 12 is the ECO
 stage of the commit named on run 09's routed database, and run 13 the ECO
 stage with its wires near new cells routed again, on run 11's, with a
-sign-off of its database.
+sign-off of its database. Run 14 is one ``make signoff`` from a clean
+checkout with the monitor's channel and the ECO stage, and is release 1.1.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -35,6 +36,7 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 11     sign-off, passed       b25d498       +38.6       0         +3.9      0            0 and 0      13,577
 12     ECO, wires held        b25d498       +54.8       0         +10.0     --           router 3     --
 13     ECO, signed off        a990be6       +38.6       0         +10.0     --           0 and 0      13,578
+14     sign-off, channel      e6b755f       +44.2       0         +5.3      0            0 and 0      13,577
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
