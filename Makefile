@@ -72,16 +72,16 @@ $(STAMPS)/global_place.sha256: $(BUILD)/4_scan.odb flow/global_place.tcl $(SDC_F
 $(STAMPS)/detail_place.sha256: $(BUILD)/5_global_place.odb flow/detail_place.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_PLACE_SETTINGS),openroad -version)
 
-$(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl $(SDC_FILES) FORCE
+$(STAMPS)/cts.sha256: $(BUILD)/6_detail_place.odb flow/cts.tcl flow/hold_classes.tcl flow/scan_order.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(CTS_SETTINGS),openroad -version)
 
-$(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl $(SDC_FILES) FORCE
+$(STAMPS)/global_route.sha256: $(BUILD)/7_cts.odb flow/global_route.tcl flow/hold_classes.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(GLOBAL_ROUTE_SETTINGS),openroad -version)
 
 $(STAMPS)/detail_route.sha256: $(BUILD)/8_global_route.odb flow/detail_route.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(DETAIL_ROUTE_SETTINGS),openroad -version)
 
-$(STAMPS)/eco.sha256: $(BUILD)/9_detail_route.odb flow/eco.tcl $(SDC_FILES) FORCE
+$(STAMPS)/eco.sha256: $(BUILD)/9_detail_route.odb flow/eco.tcl flow/hold_classes.tcl $(SDC_FILES) FORCE
 	$(call content_stamp,$(PLATFORM_SETTINGS) $(ECO_SETTINGS),openroad -version)
 
 FORCE:

@@ -4,7 +4,8 @@
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SET_RC_TCL
               DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-              CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN} {
+              CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+              SRAM_CLOCK_RADIUS SCAN_ORDER_WINDOW SCAN_ORDER_RADIUS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "cts: $name is not set (flow/settings.mk or the environment)"
   }
@@ -71,15 +72,17 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# Leaf nets below a root net, through the tree's own buffers only, so that
-# a net behind a clock gate is never chosen
-proc leaf_nets {root buffers} {
-  set leaves {}
-  set queue  [list $root]
+# Nets below a root net, through the tree's own buffers only, so that a net
+# behind a clock gate is never chosen
+proc tree_nets {root buffers} {
+  set nets  {}
+  set queue [list $root]
   while {[llength $queue] > 0} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
-    set sinks 0
+    if {$net ne $root} {
+      lappend nets $net
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
@@ -91,15 +94,10 @@ proc leaf_nets {root buffers} {
             lappend queue [$output getNet]
           }
         }
-      } else {
-        incr sinks
       }
     }
-    if {$sinks > 0 && $net ne $root} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  return $nets
 }
 
 proc driver_of {net} {
@@ -111,32 +109,113 @@ proc driver_of {net} {
   return "NULL"
 }
 
-# Each SRAM takes the leaf net whose buffer stands nearest its clock pin
+proc center_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc early_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_min_rise]
+}
+
+source [file join [file dirname [info script]] hold_classes.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM takes the earliest leaf net whose buffer stands within the
+# radius of its clock pin. Its inputs have a 50 ps hold time, and on the
+# nearest leaf each write data bit took about three hold buffers (run 14).
+# Run 15 tried tree nets one to three levels up. Their long clock wire and
+# the pin's load on an upper net took back most of the advance and widened
+# the flop skew from 52 to 67 ps, so only leaves are taken.
 set sram_report {}
 foreach entry $sram_clocks {
   lassign $entry inst root_name
-  set root   [$block findNet $root_name]
-  set leaves [leaf_nets $root $::env(CTS_BUFFER_LIST)]
-  if {[llength $leaves] == 0} {
-    error "cts: no leaf net below $root_name for [$inst getName]"
-  }
+  set root      [$block findNet $root_name]
   set clock_pin [$inst findITerm clk]
-  set pin_box [$clock_pin getBBox]
-  set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best      ""
-  set best_dist ""
-  foreach leaf $leaves {
-    set box  [[driver_of $leaf] getBBox]
-    set dist [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-    if {$best eq "" || $dist < $best_dist} {
-      set best      $leaf
-      set best_dist $dist
+  lassign [center_of [$clock_pin getBBox]] pin_x pin_y
+
+  set radius  [ord::microns_to_dbu $::env(SRAM_CLOCK_RADIUS)]
+  set best    ""
+  set nearest ""
+  foreach net [tree_nets $root $::env(CTS_BUFFER_LIST)] {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ni $::env(CTS_BUFFER_LIST)} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set driver [driver_of $net]
+    lassign [center_of [$driver getBBox]] x y
+    set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $dist < [lindex $nearest 1]} {
+      set nearest [list $net $dist]
+    }
+    if {$dist > $radius} {
+      continue
+    }
+    set arrival [early_arrival [hold_sta_name [$driver getName]]/Y]
+    if {$best eq "" || $arrival < [lindex $best 2]} {
+      set best [list $net $dist $arrival]
     }
   }
-  $clock_pin connect $best
-  lappend sram_report [list [$inst getName] [$best getName] [ord::dbu_to_microns $best_dist]]
+  if {$best eq ""} {
+    set best $nearest
+  }
+  if {$best eq ""} {
+    error "cts: no leaf net below $root_name for [$inst getName]"
+  }
+  lassign $best net dist
+  $clock_pin connect $net
+  lappend sram_report [list $inst [$net getName] [ord::dbu_to_microns $dist] [input_register_clocks $inst]]
 }
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+lassign [scan_chains $block] chains link_buffers
+set flop_arrivals {}
+foreach chain $chains {
+  foreach inst [lindex $chain 2] {
+    dict set flop_arrivals [$inst getName] [early_arrival [hold_sta_name [$inst getName]]/CLK]
+  }
+}
+set chain_report {}
+set new_orders   {}
+foreach chain $chains {
+  lassign $chain number entry old_order
+  set new_order [scan_new_order $old_order $flop_arrivals $::env(SCAN_ORDER_WINDOW) $::env(SCAN_ORDER_RADIUS)]
+  if {[llength $new_order] != [llength $old_order]} {
+    error "cts: chain $number lost flops in its new order"
+  }
+  scan_restitch $block $number $entry $old_order $new_order
+  dict set new_orders $number $new_order
+  lappend chain_report [concat $number [llength $new_order] [scan_link_length $old_order] [scan_link_length $new_order]]
+}
+set removed_link_buffers [scan_remove_idle [lsort -unique $link_buffers]]
+
+# The placement stage's chain list, rewritten with the new first and last
+set chains_file [open $::env(REPORT_DIR)/scan_chains.rpt w]
+puts $chains_file [format "%-6s %-8s %-6s %s" chain clock flops "first / last"]
+foreach number [dict keys $new_orders] {
+  set order [dict get $new_orders $number]
+  set clock [expr {$number == [llength $chains] - 1 ? "clk_reg" : "clk_core"}]
+  puts $chains_file [format "%-6d %-8s %-6d %s / %s" $number $clock [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $chains_file
+puts "cts: [llength $chains] scan chains ordered by clock net, $removed_link_buffers link buffers removed"
 
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -241,6 +320,8 @@ foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 
+set hold_endpoints [hold_endpoints fast $::env(HOLD_SLACK_MARGIN)]
+
 # Hold margin in ps, checked at the fast corner without breaking setup at
 # the slow one
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -251,6 +332,9 @@ foreach inst [$block getInsts] {
     dict set hold_buffers [$inst getName] 1
   }
 }
+
+write_hold_classes $::env(REPORT_DIR)/cts_hold_classes.rpt "Clock tree stage, function mode" \
+  $hold_endpoints [hold_buffer_classes $hold_endpoints [dict keys $hold_buffers]] $::env(HOLD_SLACK_MARGIN)
 
 # Hold buffers in front of the SRAMs' inputs, counted back from each pin
 set sram_hold_buffers {}
@@ -353,7 +437,14 @@ puts $report [format "setup_tns_slow_ps          %.1f" [lindex $repair_figures 1
 puts $report [format "hold_wns_fast_ps           %.1f" [lindex $repair_figures 2]]
 puts $report [format "hold_tns_fast_ps           %.1f" [lindex $repair_figures 3]]
 foreach entry $sram_report {
-  puts $report [format "sram_clock                 %s on %s, %.1f um" {*}$entry]
+  lassign $entry inst net dist registers
+  set register_arrival [expr {[tcl::mathop::+ {*}[lmap pin $registers {early_arrival $pin}]] / [llength $registers]}]
+  puts $report [format "sram_clock                 %s on %s, %.1f um, early arrival %.1f ps, its %d flops %.1f ps" \
+    [$inst getName] $net $dist [early_arrival [hold_sta_name [$inst getName]]/clk] [llength $registers] $register_arrival]
+}
+puts $report [format "scan_link_buffers_removed  %d" $removed_link_buffers]
+foreach entry $chain_report {
+  puts $report [format "scan_chain                 %d, %d flops, links %.0f um (longest %.1f) before, %.0f um (longest %.1f) after" {*}$entry]
 }
 puts $report ""
 close $report

@@ -4,7 +4,7 @@
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
               SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-              MIN_CLK_ROUTING_LAYER ECO_ROUTE_STEPS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN
+              MIN_CLK_ROUTING_LAYER ECO_ROUTE_STEPS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN HOLD_FINAL_MARGIN
               M7_MAX_WIDTH ECO_HALO_X ECO_HALO_Y ECO_EDITS} {
   if {![info exists ::env($name)] || ($::env($name) eq "" && $name ne "ECO_EDITS")} {
     error "eco: $name is not set (flow/settings.mk or the environment)"
@@ -202,7 +202,23 @@ foreach bterm [$block getBTerms] {
 puts "eco: [llength $port_buffers] port buffers: $port_buffers"
 
 if {"hold" in $edits} {
+  source [file join [file dirname [info script]] hold_classes.tcl]
+  set hold_endpoints [hold_endpoints fast $::env(ECO_HOLD_MARGIN)]
+  set before_hold {}
+  foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+      lappend hold_buffers [$inst getName]
+    }
+  }
+  write_hold_classes $::env(REPORT_DIR)/eco_hold_classes.rpt "ECO stage, function mode, routed extraction" \
+    $hold_endpoints [hold_buffer_classes $hold_endpoints $hold_buffers] $::env(ECO_HOLD_MARGIN)
 }
 
 # Cells from before the ECO are locked while the new ones are legalized, so
@@ -442,6 +458,8 @@ puts $report [format "setup_wns_slow_ps          %.1f -> %.1f" [lindex $start_fi
 puts $report [format "setup_tns_slow_ps          %.1f -> %.1f" [lindex $start_figures 1] [lindex $end_figures 1]]
 puts $report [format "hold_wns_fast_ps           %.1f -> %.1f" [lindex $start_figures 2] [lindex $end_figures 2]]
 puts $report [format "hold_tns_fast_ps           %.1f -> %.1f" [lindex $start_figures 3] [lindex $end_figures 3]]
+puts $report [format "hold_final_margin_ps       %.1f, %s" $::env(HOLD_FINAL_MARGIN) \
+  [expr {[lindex $end_figures 2] >= $::env(HOLD_FINAL_MARGIN) ? "kept" : "not kept"}]]
 puts $report ""
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \

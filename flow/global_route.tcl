@@ -4,7 +4,7 @@
 
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC SET_RC_TCL
               DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-              GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN} {
+              GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN GLOBAL_ROUTE_HOLD_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "global_route: $name is not set (flow/settings.mk or the environment)"
   }
@@ -76,12 +76,26 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set route_repair_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
-# Hold is repaired again to the tree's margin. Scan links between leaves of
-# one branch lost 10 ps from the tree's estimate to this one (12.1 to 2.6 ps
-# at FF), and run 09 lost another 6.5 ps from here to sign-off.
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set route_hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+# Hold is repaired again on the routed estimate, where the clock nets have
+# their global routes in place of the tree stage's estimate on M5
+source [file join [file dirname [info script]] hold_classes.tcl]
+set hold_endpoints [hold_endpoints fast $::env(GLOBAL_ROUTE_HOLD_MARGIN)]
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+
+repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+set route_hold_buffers [llength $hold_buffers]
+write_hold_classes $::env(REPORT_DIR)/global_route_hold_classes.rpt "Global route stage, function mode" \
+  $hold_endpoints [hold_buffer_classes $hold_endpoints $hold_buffers] $::env(GLOBAL_ROUTE_HOLD_MARGIN)
 
 global_route -start_incremental
 detailed_placement

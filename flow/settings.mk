@@ -157,14 +157,22 @@ export CTS_BUFFER_LIST    = BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER     = M5
 
-# Margins are in ps. Repaired to 10 ps after the tree, hold in run 06 kept
-# 3.4 ps on the register paths after routing and extraction, so it is now
-# repaired to 15.
+# Margins are in ps, on top of the constraints' 8 ps hold uncertainty and
+# 5% derates. The global route repairs hold again on its routed estimate,
+# so a wider margin here only moves buffers from there to here (run 15).
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 10
+
+# Radius in um round an SRAM's clock pin in which it takes the earliest leaf
+export SRAM_CLOCK_RADIUS  = 15
+
+# Leaf groups of a scan chain are sorted latest clock first in runs of at
+# most this many, whose centres lie within the radius in um
+export SCAN_ORDER_WINDOW  = 4
+export SCAN_ORDER_RADIUS  = 12
 
 CTS_SETTINGS             = CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_SLACK_MARGIN \
-                           HOLD_SLACK_MARGIN
+                           HOLD_SLACK_MARGIN SRAM_CLOCK_RADIUS SCAN_ORDER_WINDOW SCAN_ORDER_RADIUS
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -173,8 +181,12 @@ CTS_SETTINGS             = CTS_BUFFER_LIST CTS_ROOT_BUFFER CTS_WIRE_LAYER SETUP_
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
 export GLOBAL_ROUTE_ITERATIONS = 50
 
+# Hold margin in ps on the routed estimate. Run 14 lost up to 7.2 ps from
+# there to the routed extraction, on which the ECO repairs to 10 ps.
+export GLOBAL_ROUTE_HOLD_MARGIN = 12
+
 GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
-                           HOLD_SLACK_MARGIN
+                           GLOBAL_ROUTE_HOLD_MARGIN
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -203,9 +215,13 @@ GDS_SETTINGS             = KLAYOUT_TECH_FILE GDS_ALLOW_EMPTY
 # ECO
 # ----------------------------------------------------------------------------
 
-# Hold margin in ps against the routed extraction. Run 08 kept 7.2 ps at FF
-# after repair to 15 ps at the tree, and a flat top can read a block's hold
-# a few picoseconds worse than the block alone.
+# The flow keeps 5 ps of hold at FF on the final extraction, on top of the
+# constraints' 8 ps uncertainty and 5% derates, since a flat top can read a
+# block's hold a few picoseconds worse than the block alone. The ECO repairs
+# to 5 ps more on its own estimate, which times the new buffers' nets with
+# estimated wires. In run 14 such a net's extraction took 4.8 ps from a
+# neighbouring endpoint, which ended at 5.3 ps.
+export HOLD_FINAL_MARGIN = 5
 export ECO_HOLD_MARGIN   = 10
 
 # Clock roots, and the test ports that every mode holds by case analysis
@@ -222,5 +238,5 @@ export ECO_HALO_Y        = 0.27
 # Routing passes at most, the incremental first pass included
 export ECO_ROUTE_STEPS   = 16
 
-ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \
+ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN HOLD_FINAL_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \
                            ECO_HALO_X ECO_HALO_Y
