@@ -90,7 +90,8 @@ proc input_register_clocks {inst} {
 
 # Worst hold path of every endpoint under the limit at one corner, as a dict
 # from endpoint pin to class, slack and the capture less launch clock
-# arrival in ps. A path lists its pins from the end back to the clock
+# arrival in ps, the capture edge taken with its uncertainty and its
+# reconvergence credit. A path lists its pins from the end back to the clock
 # source, and the launch clock pin is the one before the first data pin.
 # Each path is read in full before any pin property is asked for, since
 # that search frees the paths.
@@ -110,8 +111,11 @@ proc hold_endpoints {corner limit} {
         set start_inst $instance
       }
     }
+    # Required time less the hold time is the capture edge with the
+    # uncertainty and the reconvergence credit
+    set capture [expr {([$path_end data_required_time] - [$path_end margin]) * 1e12}]
     lappend records [list [lindex $names end] $start_inst $launch_pin \
-      [expr {[$path_end slack] * 1e12}] [expr {[$path_end target_clk_delay] * 1e12}] \
+      [expr {[$path_end slack] * 1e12}] $capture \
       [$path_end check_role] [$path_end is_output_delay] [get_name [$path_end target_clk]]]
   }
 
@@ -234,7 +238,8 @@ proc write_hold_classes {file_name title endpoints buffer_counts margin} {
   set report [open $file_name w]
   puts $report $title
   puts $report [format "Hold at the fast corner before repair, endpoints under the %s ps margin." $margin]
-  puts $report "Skew is the capture less the launch clock arrival, with derates, in ps."
+  puts $report "Skew is the capture less the launch clock arrival in ps, with derates, the 8 ps"
+  puts $report "uncertainty and the reconvergence credit, so two flops on one leaf show about 8 ps."
   puts $report ""
   set header [format "%-34s %9s %9s %9s %11s %8s %9s %9s" class failing repaired worst_ps total_ps buffers skew_mean skew_max]
   puts $report $header
