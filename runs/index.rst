@@ -18,6 +18,8 @@ stage of the commit named on run 09's routed database, and run 13 the ECO
 stage with its wires near new cells routed again, on run 11's, with a
 sign-off of its database. Run 14 is one ``make signoff`` from a clean
 checkout with the monitor's channel and the ECO stage, and is release 1.1.
+Run 15 is the same with scan chains ordered by clock leaf and SRAMs clocked
+from the earliest leaf near them, and is release 1.2.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -37,6 +39,7 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 12     ECO, wires held        b25d498       +54.8       0         +10.0     --           router 3     --
 13     ECO, signed off        a990be6       +38.6       0         +10.0     --           0 and 0      13,578
 14     sign-off, channel      e6b755f       +44.2       0         +5.3      0            0 and 0      13,577
+15     sign-off, hold repair  281aa8e       +46.2       0         +7.8      0            0 and 0      13,405
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
