@@ -718,17 +718,25 @@ with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
 the macros.
 
 Both trees use LVT ``BUFx12`` buffers. The eight SRAM clock pins are taken
-off ``clk_core`` while the tree is built and then joined to the nearest leaf
-of the register tree, so that one tree clocks both. The tree is built
-without the tree builder's obstruction-aware mode. In that mode the branch
-points that fall in the keep-out were moved to its edge, up to 80 µm from
-their loads, and the north-east quarter was clocked about 90 ps late at the
-tree stage (run 09). Hold is repaired at FF to a margin of 15 ps after the
-tree and again after global route. In run 11 that took 3,630 and 224
-buffers, and sign-off reads a mean arrival of 282.9 ps at SS and 165.9 ps
-at FF for ``clk_core``, 89.4 ps at SS for ``clk_reg``, 39.9 ps of skew, a
-clock slew of at most 41.0 ps at TT, and the registers at ports within
-22.7 ps of the mean.
+off ``clk_core`` while the tree is built and then joined to a leaf of the
+tree, so that one tree clocks both. Each SRAM takes the earliest leaf whose
+buffer lies within 15 µm of its clock pin. Its inputs hold for 50 ps, and the
+flops that write it reach it through one inverter, so every bit of an SRAM
+clocked after those flops needs hold buffers. The tree is built without the
+tree builder's obstruction-aware mode. In that mode the branch points that
+fall in the keep-out were moved to its edge, up to 80 µm from their loads,
+and the north-east quarter was clocked about 90 ps late at the tree stage
+(run 09).
+
+Hold is repaired at FF on top of the constraints' 8 ps of hold uncertainty
+and 5% derates, to a margin of 10 ps after the tree and of 12 ps after
+global route, where the clock nets have their routes. The ECO stage repairs
+to 10 ps on its estimate against the routed extraction, and the flow keeps
+at least 5 ps on the final extraction. In run 15 the tree, global route and
+ECO stages added 1,196, 261 and 37 hold buffers, and sign-off reads a mean
+arrival of 284.1 ps at SS and 166.5 ps at FF for ``clk_core``, 89.3 ps at SS
+for ``clk_reg``, 40.0 ps of skew, a clock slew of at most 41.0 ps at TT, and
+the registers at ports within 14.1 ps of the mean.
 
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
@@ -783,7 +791,9 @@ which the constraints hold by case analysis, by their own insertion.
 
 An ECO stage on the routed database is written for late repairs: port
 buffers, hold to 10 ps at FF against the routed extraction, and narrower
-via arrays on M7. The stage extracts the routed database for its timing,
+via arrays on M7. Its repair times the new buffers' nets with estimated
+wires, which misjudged a neighbouring endpoint by 4.8 ps in run 14, so it
+repairs to 5 ps more than the flow keeps. The stage extracts the routed database for its timing,
 and extraction rewrites the wires in a form that the router reads back with
 shorts and area markers, so each wire is held aside and put back before the
 router runs. A new cell lands under kept wires that have lost their guides,
@@ -806,7 +816,14 @@ Test
 
 Scan has 12 chains, shifted at 100 MHz. Flip-flops become scan flip-flops
 (``SDFH``) after the floorplan, and the chains are stitched by location after
-global placement. Chain 11 holds the 129 flip-flops of ``clk_reg``, and
+global placement, which fixes the flops of each chain. Once the clock tree is
+built, each chain is ordered again by the clock leaf of its flops, so that a
+link joins two flops of one leaf wherever it can. The leaves follow the
+placement's order, and within each run of up to four leaves whose centres
+lie within 12 µm the latest clocked leaf comes first, so that a link between
+two leaves mostly runs toward an earlier capture clock. A link is a direct
+wire from one flop's output to the next one's scan input, so a capture clock
+later than the launch would need hold buffers. Chain 11 holds the 129 flip-flops of ``clk_reg``, and
 chains 0 to 10 hold the 7,443 of ``clk_core`` at 676 or 677 each. The
 synchronizers, the reset synchronizers and the asynchronously cleared
 handshake flip-flops (14 in all) are not on chains. ASAP7's scan flip-flops
