@@ -170,7 +170,8 @@ class tables below. The tree stage, against run 14's table above::
     all                                      379       624               -5465.8     1196
 
 The counts of endpoints under the margin are not comparable between the two
-tables, since the margin fell from 15 to 10 ps. The failing endpoints are.
+tables, since the margin fell from 15 to 10 ps. Those below 0 ps are, and
+they fell from 672 to 379.
 The global route stage then found 267 endpoints under 12 ps, with no
 failing one, and added 261 buffers (124 between units, 55 on scan inputs).
 On its own extraction of the routed design the ECO stage found 39 endpoints
