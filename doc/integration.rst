@@ -12,13 +12,19 @@ macros inside it. The SoC places two instances, one for each 80 MHz carrier.
 Each instance has its own clock, reset, register, scan and supply pins, and
 its own keep-out for a thermal and process monitor.
 
-Every measured figure in this datasheet comes from run 14, which built the
-RTL and flow of commit e6b755f by one ``make signoff`` from a clean checkout.
-The figures are taken from its routed design, its build reports and its
-sign-off run, and each is marked with the run. The hand-off views of section
-10 were written from the database of its ECO stage, which repairs hold on
-the routed design. Limits are the specification's. Run 14 is signed off, and
-section 11 lists what stays open or rests on estimates.
+Every measured figure in this datasheet is marked with the run that gave
+it. Run 15, release 1.2, built commit 281aa8e by one ``make signoff`` from a
+clean checkout, and a second clean ``make signoff`` of 5860398 gave the same
+database and figures. It reorders the scan chains by clock leaf after the
+tree and repairs hold with 1,494 buffers in place of 3,862. Its figures stand
+in the clock section (5.1), the SRAM estimates (10.3) and the hold item of
+section 11. The other sections still give run 14 (commit e6b755f, release
+1.1). Run 15 has the same floorplan, pins, supply grid, keep-out and channel,
+as its layout check and view checks found, but its port slacks, power, arcs
+and cell counts were not read into this datasheet. The hand-off views are
+written from the database of the ECO stage, which repairs hold on the routed
+design. Limits are the specification's. Runs 14 and 15 are both signed off,
+and section 11 lists what stays open or rests on estimates.
 
 Outline and pins
 ================
@@ -259,22 +265,30 @@ gives at each corner (SS at 0.63 V and 100 °C, TT at 0.70 V, FF at 0.77 V
 and 0 °C).
 
 ========================================  ============  ============  ============
-Figure (run 14)                           SS            TT            FF
+Figure (run 15)                           SS            TT            FF
 ========================================  ============  ============  ============
-``clk_core`` mean arrival at registers    283.9 ps      208.3 ps      166.4 ps
-``clk_core`` spread over its registers    41.3 ps       31.0 ps       27.7 ps
-``clk_core`` worst port register          23.0 ps       19.0 ps       16.7 ps
-``clk_reg`` mean arrival at registers     89.4 ps       63.5 ps       49.7 ps
+``clk_core`` mean arrival at registers    284.1 ps      208.4 ps      166.5 ps
+``clk_core`` worst port register          14.1 ps       10.0 ps       8.4 ps
+``clk_reg`` mean arrival at registers     89.3 ps       63.4 ps       49.7 ps
 ========================================  ============  ============  ============
 
-The spread is the difference between the earliest and the latest arrival at
-a register. The worst port register is the largest distance from the mean
-among the 218 registers that ``clk_core`` ports meet, against a limit of 5%
-of the period (47.05 ps). All 218 stay within it at every corner. The worst,
-the TX input register ``u_tx_mask.input_entry_1[11]``, has its clock at
-306.8 ps at SS against the mean of 283.9 ps. The 80 port registers of
-``clk_reg`` stay within 2.8 ps of their mean at SS. The ``clk_core`` slew is
-at most 41.0 ps at TT against a limit of 60 ps (run 14). Timing inside the block allows 28 ps of setup
+The worst port register is the largest distance from the mean among the 219
+registers that ``clk_core`` ports meet, against a limit of 5% of the period
+(47.05 ps). All 219 stay within it at every corner. The worst, the TX input
+register ``u_tx_mask.input_entry_0[17]``, has its clock at 298.2 ps at SS
+against the mean of 284.1 ps. The 79 port registers of ``clk_reg`` stay
+within 2.9 ps of their mean at SS. The sign-off's clock skew over the
+``clk_core`` registers is 40.0 ps at SS, and the spread at TT and FF was not
+read in run 15. The ``clk_core`` slew is at most 41.0 ps at TT against a
+limit of 60 ps.
+
+The tree is built from ``BUFx12_ASAP7_75t_L`` at every level with 846 clock
+buffers. Each SRAM's clock pin hangs on the earliest leaf within 15 µm of
+it, and each scan chain is ordered by the clock leaf of its flip-flops once
+the tree is built (section 7). Hold is repaired to 10 ps at FF after the
+tree, 12 ps after global route and 10 ps in the ECO stage, on top of the
+8 ps of hold uncertainty, and the flow keeps at least 5 ps at FF on the
+final extraction. Timing inside the block allows 28 ps of setup
 and 8 ps of hold uncertainty and derates of 5% on cells and nets, 10% on the
 SRAM macros.
 
@@ -405,7 +419,10 @@ Scan chains
 
 The block has 12 chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The chains are stitched by location after global
-placement, and each stays within one clock. ASAP7's scan flip-flops have
+placement, and each stays within one clock. Once the clock tree is built,
+each chain is reordered so that flip-flops on one clock leaf follow each
+other and the chain passes from leaf to leaf in order of arrival, latest
+first, which keeps most links free of hold buffers. ASAP7's scan flip-flops have
 only an inverted output, so a chain of odd length returns its input
 inverted. The chains of run 14 follow, with the polarity that the shift
 simulation saw at the final netlist.
@@ -622,13 +639,14 @@ The SRAMs have typical-only views in the kit, so every figure that rests on
 them is an estimate. These are the following.
 
 * Timing of paths to and from the SRAMs, which carries a 10% derate. In run
-  14 the worst such path has 287.4 ps of setup slack at SS, from the read
+  15 the worst such path has 293.8 ps of setup slack at SS, from the read
   data of the page SRAM ``u_tx_mask.u_page_a`` to the TX gain registers, and
-  the worst hold slack is 5.3 ps at FF, at a write data input of the state
-  SRAM ``u_pfb_fir.u_state_o1``. Both were timed with the hand-off SDC of
-  their corner on run 14's database, since the sign-off lists only the worst
-  path of each endpoint. The hold path is also the block's worst hold path
-  at FF in the sign-off, so the block's hold margin is an estimate too.
+  the worst hold slack is 7.8 ps at FF, at the write data input ``wd_in[7]``
+  of the state SRAM ``u_pfb_fir.u_state_e2``. Both were timed with the
+  block's constraints in a session of their corner on run 15's final
+  database, since the sign-off lists only the worst path of each endpoint.
+  The hold path is also the block's worst hold path at FF in the sign-off,
+  so the block's hold margin is an estimate too.
 * The power of section 9 and the IR drop of section 3.2.
 * The SRAM areas of the GDS, which are empty, so DRC and LVS took the SRAMs as
   their LEF pins alone.
@@ -678,13 +696,13 @@ others rest on what the kit and the checks provide.
    :widths: 30 70
 
    * - Item
-     - State (run 14)
+     - State
    * - Hold at FF
-     - 5.3 ps, at the write data input ``wd_in[36]`` of the state SRAM
-       ``u_pfb_fir.u_state_o1``, a path that rests on the SRAM's
-       typical-only view. The ECO stage repaired hold to 10 ps on its own
-       estimate, and its extraction after routing reads 5.3 ps. The stage
-       repairs once, before it routes, and the cause was not traced.
+     - 7.8 ps in run 15, at the write data input ``wd_in[7]`` of the state
+       SRAM ``u_pfb_fir.u_state_e2``, a path that rests on the SRAM's
+       typical-only view. The ECO stage repairs once, before it routes, on
+       an estimate for the nets it changes, and keeps the 5 ps that the flow
+       asks of the final extraction.
    * - Liberty derates
      - The Liberty views carry neither the timing derates nor the clock
        uncertainty of the constraints. Their setup and hold arcs are
