@@ -7,7 +7,7 @@ SHELL       := bash
 
 include flow/settings.mk
 
-BUILD   = build/$(DESIGN)
+BUILD   = build/$(GRADE)
 LOGS    = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 STAMPS  = $(BUILD)/stamps
@@ -179,12 +179,18 @@ include flow/views.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG = signoff/$(GRADE).toml
+LIMITS_FILE    = signoff/$(GRADE).limits.toml
 DESIGN_TAPS    = $(shell sed -n 's/^ *parameter TAPS *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
 
 .PHONY: ci ci-model ci-function ci-layout
 
-ci: ci-model ci-function ci-layout
+ci: ci-model
+	status=0; \
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory GRADE=$$grade ci-function ci-layout || status=1; \
+	done; \
+	exit $$status
 
 # The committed ROMs and cases must be exactly what their generators write
 ci-model:
@@ -196,17 +202,22 @@ ci-model:
 	diff -r build/generated/rtl/fft_twiddle_rom.v rtl/fft_twiddle_rom.v
 	diff -r -x README.rst build/generated/cases tests/cases
 
+# Mutants and coverage judge the same RTL and bench in both grades, so they
+# run in the 1062.5 MHz grade's configuration alone
+FUNCTION_CHECKS_kinneret_lbt       = lock,design,bench,mutants,coverage
+FUNCTION_CHECKS_kinneret_lbt_1200  = lock,design,bench
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
-	python3 scripts/reset_xcheck.py build/reset_xcheck
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS_$(GRADE)) --out build/signoff/$(GRADE)_function -j $(THREADS)
+	python3 scripts/reset_xcheck.py $(BUILD)/reset_xcheck
 
 # The layout checks read the database from global placement, the first with
 # the scan chains stitched
 ci-layout: $(BUILD)/5_global_place.odb
 	PLACEMENT=global INPUT_DB=$(BUILD)/5_global_place.odb NETLIST=$(BUILD)/1_synth.v SETTINGS_FILE=flow/settings.mk \
-	    LIMITS_FILE=signoff/$(DESIGN).limits.toml openroad -exit -no_init scripts/check_floorplan.tcl \
+	    LIMITS_FILE=$(LIMITS_FILE) openroad -exit -no_init scripts/check_floorplan.tcl \
 	    2>&1 | tee $(REPORTS)/check_floorplan.rpt
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out build/signoff/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_global_place.odb --out build/signoff/$(GRADE)_early -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -222,21 +233,64 @@ clean:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Setup paths by class
+# ----------------------------------------------------------------------------
+
+# Any grade's database timed at this grade's period, by default its own final
+# database with its extraction. An empty PATHS_SPEF takes the placement
+# estimate.
+PATHS_DB     ?= $(BUILD)/final.odb
+PATHS_SPEF   ?= $(FINAL_SPEF)
+PATHS_REPORT ?= $(REPORTS)/grade_paths.rpt
+
+.PHONY: grade-paths
+
+grade-paths:
+	@mkdir -p $(dir $(PATHS_REPORT))
+	INPUT_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) OUTPUT_REPORT=$(PATHS_REPORT) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/report_grade_paths.tcl
+	INPUT_DB=$(PATHS_DB) SPEF=$(PATHS_SPEF) OUTPUT_REPORT=$(PATHS_REPORT) \
+	    openroad -exit -no_init -threads $(THREADS) scripts/report_power_estimate.tcl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # Every result from the RTL to the GDS and hand-off views, then the project's
-# own checks and the sign-off command. Each check runs whatever the others
-# give, and the target fails if any of them fails.
-.PHONY: signoff project-checks
+# own checks and the sign-off command, for each grade. GRADE on the command
+# line signs off that grade alone. Each check runs whatever the others give,
+# and the target fails if any of them fails.
+.PHONY: signoff signoff-grade project-checks check-abstracts
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv once every other check passes
+ifeq ($(origin GRADE),command line)
+  SIGNOFF_GRADES = $(GRADE)
+else
+  SIGNOFF_GRADES = $(GRADES)
+endif
+
+# Grades built side by side, each on THREADS threads
+GRADE_JOBS ?= 2
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv once every other check
+# passes. Two grades that record at once would both rewrite the file, so a
+# grade's own flags go in SIGNOFF_FLAGS_<grade>.
 SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(GRADE_JOBS) $(SIGNOFF_GRADES:%=signoff-%) || status=1; \
+	if [ "$(words $(SIGNOFF_GRADES))" -gt 1 ]; then \
+	    $(MAKE) --no-print-directory check-abstracts || status=1; \
+	fi; \
+	exit $$status
+
+$(GRADES:%=signoff-%): signoff-%:
+	$(MAKE) --no-print-directory GRADE=$* signoff-grade
+
+signoff-grade: views
 	status=0; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(GRADE) -j $(THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(GRADE)) \
 	    2>&1 | tee $(REPORTS)/signoff.rpt || status=1; \
 	exit $$status
 
@@ -244,12 +298,19 @@ signoff: views
 # the accumulator loop's slack at SS, each run whatever the others give
 project-checks: $(BUILD)/final.odb
 	status=0; \
-	python3 scripts/scan_shift.py $(FINAL_NETLIST) build/scan_shift --chains-report $(REPORTS)/scan_chains.rpt \
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(BUILD)/scan_shift --chains-report $(REPORTS)/scan_chains.rpt \
 	    2>&1 | tee $(REPORTS)/scan_shift.rpt || status=1; \
-	python3 scripts/reset_xcheck.py build/reset_xcheck \
+	python3 scripts/reset_xcheck.py $(BUILD)/reset_xcheck \
 	    2>&1 | tee $(REPORTS)/reset_xcheck.rpt || status=1; \
 	INPUT_DB=$(BUILD)/final.odb openroad -exit -no_init -threads $(THREADS) scripts/check_layout.tcl \
 	    2>&1 | tee $(REPORTS)/check_layout.rpt || status=1; \
 	INPUT_DB=$(BUILD)/final.odb SPEF=$(FINAL_SPEF) openroad -exit -no_init -threads $(THREADS) \
 	    scripts/report_accumulator.tcl 2>&1 | tee $(REPORTS)/accumulator_loop.rpt || status=1; \
 	exit $$status
+
+# The grades' abstracts must be equal line for line, apart from the commit
+# named in the first line
+ABSTRACTS = $(foreach grade,$(GRADES),build/$(grade)/abstract/$(DESIGN).lef)
+
+check-abstracts:
+	python3 scripts/compare_abstracts.py $(ABSTRACTS) 2>&1 | tee build/check_abstracts.rpt

@@ -99,8 +99,12 @@ set_output_delay -min 0    {*}$register_edge $register_outputs
 # Register handshake crossings
 # ----------------------------------------------------------------------------
 
-# Bounds come from the function mode periods and hold in shift mode too
-set core_bound      941
+# Bounds come from the function mode periods and hold in shift mode too.
+# The core period is the grade's, from CORE_PERIOD in ps.
+if {![info exists ::env(CORE_PERIOD)] || ![string is double -strict $::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD must give the grade's core clock period in ps"
+}
+set core_bound      $::env(CORE_PERIOD)
 set register_bound  4000
 
 # The request level, its write flag, address and data leave reg_port at one

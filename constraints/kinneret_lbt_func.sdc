@@ -6,8 +6,9 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 941  [get_ports clk_core]
-create_clock -name clk_reg  -period 4000 [get_ports clk_reg]
+# The core period is the grade's, from CORE_PERIOD in ps
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
+create_clock -name clk_reg  -period 4000                [get_ports clk_reg]
 
 # ----------------------------------------------------------------------------
 # Mode

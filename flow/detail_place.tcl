@@ -40,8 +40,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set repair_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 estimate_parasitics -placement
 
-# Setup only
-repair_timing -setup -repair_tns 100
+# Setup only, with the grade's margin where it sets one
+if {[info exists ::env(PLACE_SETUP_MARGIN)] && $::env(PLACE_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
+} else {
+  repair_timing -setup -repair_tns 100
+}
 
 # ----------------------------------------------------------------------------
 # Legal placement

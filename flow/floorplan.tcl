@@ -66,6 +66,16 @@ set die_height  [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}
 set core_height [snap_up [expr {$die_height - 2 * $margin_y}] $row_height]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [snap_up [expr {$aspect * $die_height}] $grid_x]
+
+# A drop-in grade takes its die as given, which must lie on the grid
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  if {abs($die_width / $grid_x - round($die_width / $grid_x)) > 1e-6
+      || abs(($die_height - 2 * $margin_y) / $row_height - round(($die_height - 2 * $margin_y) / $row_height)) > 1e-6} {
+    error "floorplan: DIE_SIZE $::env(DIE_SIZE) is off the placement grid"
+  }
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 set core_width  [expr {$die_width - 2 * $margin_x}]
 
 initialize_floorplan \

@@ -76,6 +76,13 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set route_repair_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
+# Setup is repaired on the routed estimate where the grade asks for it
+set route_setup_cells [llength [$block getInsts]]
+if {[info exists ::env(GLOBAL_ROUTE_SETUP_MARGIN)] && $::env(GLOBAL_ROUTE_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -setup_margin $::env(GLOBAL_ROUTE_SETUP_MARGIN) -repair_tns 100
+}
+set route_setup_buffers [expr {[llength [$block getInsts]] - $route_setup_cells}]
+
 # Hold is repaired again on the routed estimate, where the clock nets have
 # their global routes in place of the tree stage's estimate on M5
 source [file join [file dirname [info script]] hold_classes.tcl]
@@ -199,6 +206,7 @@ puts $report [format "cells                      %d" $cell_count]
 puts $report [format "slvt_pct                   %.1f" [expr {100.0 * $slvt_count / $cell_count}]]
 puts $report [format "grt_overflow               %d" $overflow]
 puts $report [format "route_repair_buffers       %d" $route_repair_buffers]
+puts $report [format "route_setup_buffers        %d" $route_setup_buffers]
 puts $report [format "route_hold_buffers         %d" $route_hold_buffers]
 foreach clock {clk_core clk_reg} {
   foreach corner {slow fast} {

@@ -15,6 +15,54 @@ export THREADS           = 8
 export RTL_FILES         = $(sort $(wildcard rtl/*.v))
 
 # ----------------------------------------------------------------------------
+# Grades
+# ----------------------------------------------------------------------------
+
+# Each grade builds the same RTL in a folder of its own under its sign-off
+# configuration's name. GRADE selects one.
+GRADES                   = kinneret_lbt kinneret_lbt_1200
+export GRADE            ?= kinneret_lbt
+
+# Core clock period in ps in function mode. The constraints take the clock
+# and every bound of one core period from it.
+CORE_PERIOD_kinneret_lbt       = 941
+CORE_PERIOD_kinneret_lbt_1200  = 833
+
+# Die width and height in um. The 1062.5 MHz grade sizes its die from its
+# netlist. The 1200 MHz grade is a drop-in and takes that die as it stands.
+DIE_SIZE_kinneret_lbt          =
+DIE_SIZE_kinneret_lbt_1200     = 190.404 126.900
+
+# Setup repair at global route on the routed estimate, with its margin in
+# ps, or none where empty. The 1062.5 MHz grade meets setup there without it.
+# The 1200 MHz grade's first trial met setup at the tree stage on the
+# placement estimate and lost 41 ps on the routed one.
+GLOBAL_ROUTE_SETUP_MARGIN_kinneret_lbt       =
+GLOBAL_ROUTE_SETUP_MARGIN_kinneret_lbt_1200  = 0
+
+# Setup margins in ps for repair at placement, with ideal clocks, and at the
+# tree. In the 1200 MHz grade's first trial the tree took 48 ps of setup at
+# placement, mostly OCV and skew on twiddle paths that the H-tree splits at
+# its first level, and repair stopped at 0 on estimates that lost 20 to 40 ps
+# later on.
+PLACE_SETUP_MARGIN_kinneret_lbt              =
+PLACE_SETUP_MARGIN_kinneret_lbt_1200         = 45
+SETUP_SLACK_MARGIN_kinneret_lbt              = 0
+SETUP_SLACK_MARGIN_kinneret_lbt_1200         = 20
+
+export CORE_PERIOD               = $(CORE_PERIOD_$(GRADE))
+export DIE_SIZE                  = $(DIE_SIZE_$(GRADE))
+export GLOBAL_ROUTE_SETUP_MARGIN = $(GLOBAL_ROUTE_SETUP_MARGIN_$(GRADE))
+export PLACE_SETUP_MARGIN        = $(PLACE_SETUP_MARGIN_$(GRADE))
+export SETUP_SLACK_MARGIN        = $(SETUP_SLACK_MARGIN_$(GRADE))
+
+ifeq ($(CORE_PERIOD),)
+  $(error GRADE $(GRADE) is none of $(GRADES))
+endif
+
+GRADE_SETTINGS           = GRADE CORE_PERIOD
+
+# ----------------------------------------------------------------------------
 # Platform
 # ----------------------------------------------------------------------------
 
@@ -63,7 +111,7 @@ export PORT_DRIVER       = BUFx4_ASAP7_75t_R
 PLATFORM_SETTINGS        = DESIGN PLATFORM_DIR VT_LIST TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES \
                            MACRO_LIBS SLOW_LIB_FILES TYPICAL_LIB_FILES FAST_LIB_FILES PLACE_SITE \
                            MAKE_TRACKS SET_RC_TCL DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL \
-                           HOLD_BUF_CELL PORT_DRIVER $(ROUTING_SETTINGS)
+                           HOLD_BUF_CELL PORT_DRIVER $(ROUTING_SETTINGS) $(GRADE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Routing layers
@@ -102,7 +150,7 @@ export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-FLOORPLAN_SETTINGS       = CORE_UTILIZATION TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
+FLOORPLAN_SETTINGS       = CORE_UTILIZATION DIE_SIZE TAPCELL_TCL TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
                            PDN_M5_STRAPS PDN_M6_STRAPS
 
 # ----------------------------------------------------------------------------
@@ -145,7 +193,7 @@ PLACE_SETTINGS           = FILL_CELLS PLACE_DENSITY SCAN_CHAINS
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 20
 
-DETAIL_PLACE_SETTINGS    = $(PLACE_SETTINGS) SLEW_MARGIN CAP_MARGIN
+DETAIL_PLACE_SETTINGS    = $(PLACE_SETTINGS) SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -158,9 +206,9 @@ export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER     = M5
 
 # Margins are in ps, on top of the constraints' 8 ps hold uncertainty and
-# 5% derates. The global route repairs hold again on its routed estimate,
-# so a wider margin here only moves buffers from there to here (run 15).
-export SETUP_SLACK_MARGIN = 0
+# 5% derates, and the setup margin is the grade's. The global route repairs
+# hold again on its routed estimate, so a wider hold margin here only moves
+# buffers from there to here (run 15).
 export HOLD_SLACK_MARGIN  = 10
 
 # Radius in um round an SRAM's clock pin in which it takes the earliest leaf
@@ -186,7 +234,7 @@ export GLOBAL_ROUTE_ITERATIONS = 50
 export GLOBAL_ROUTE_HOLD_MARGIN = 12
 
 GLOBAL_ROUTE_SETTINGS    = GLOBAL_ROUTE_ADJUSTMENT GLOBAL_ROUTE_ITERATIONS SLEW_MARGIN CAP_MARGIN \
-                           GLOBAL_ROUTE_HOLD_MARGIN
+                           GLOBAL_ROUTE_HOLD_MARGIN GLOBAL_ROUTE_SETUP_MARGIN
 
 # ----------------------------------------------------------------------------
 # Detailed route

@@ -117,7 +117,8 @@ check-view-ports: $(ABSTRACT_LEF) $(FINAL_NETLIST) $(PHYSICAL_NETLIST) $(TIMING_
 # of its own corner
 $(SDC_CHECKS): check-sdc-%: $(BUILD)/final_%.sdc
 	@mkdir -p $(REPORTS)
-	CHECKED_SDC=$< REFERENCE_REPORT=$(REPORTS)/final_$*_sdc.rpt CORNER=$(word 2,$(subst _, ,$*)) \
+	CHECKED_SDC=$< REFERENCE_REPORT=$(REPORTS)/final_$*_sdc.rpt \
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    LIB_FILES="$(MODEL_LIB_FILES_$(word 2,$(subst _, ,$*)))" INPUT_DB=$(BUILD)/final.odb \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_mode_sdc.tcl \
 	    2>&1 | tee $(REPORTS)/check_$*_sdc.rpt

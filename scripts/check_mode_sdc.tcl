@@ -2,7 +2,7 @@
 # check_mode_sdc.tcl    Numeric mode SDC timed alone against its source
 # ----------------------------------------------------------------------------
 
-foreach name {INPUT_DB CORNER LIB_FILES FINAL_SPEF CHECKED_SDC REFERENCE_REPORT} {
+foreach name {INPUT_DB MODE CORNER CORE_PERIOD LIB_FILES FINAL_SPEF CHECKED_SDC REFERENCE_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "check_mode_sdc: $name is not set (flow/views.mk or the environment)"
   }
@@ -72,6 +72,60 @@ foreach line [split [string map {"\\\n" " "} $text] "\n"] {
 set others [lsort -unique $others]
 check commands [expr {[llength $others] == 0 && [dict size $commands] > 0}] \
   "[dict size $commands] kinds, others {[lrange $others 0 3]}" "SDC commands only"
+
+# ----------------------------------------------------------------------------
+# Grade's period
+# ----------------------------------------------------------------------------
+
+# The core clock in function mode, and every bound of one core period in both
+# modes, take the grade's period. Bounds from the core reset and the register
+# request are the core's, and the others one register period.
+set period_tolerance 0.001
+set core_period      $::env(CORE_PERIOD)
+set mode_periods     [dict create func $core_period shift 10000]
+set core_sources     {rst_core_n u_reg_port.request_}
+
+set clock_period ""
+set core_bounds  {}
+set other_bounds {}
+foreach line [split [string map {"\\\n" " "} $text] "\n"] {
+  set bare $line
+  while {[regsub -all {\[[^][]*\]} $bare {} bare]} {}
+  if {[regexp {^create_clock\M} $line] && [regexp -- {-name\s+\{?clk_core\M} $line]} {
+    regexp -- {-period\s+([0-9.]+)} $line -> clock_period
+  }
+  if {[regexp {^set_max_delay\M} $line]} {
+    set values [regexp -all -inline {\s([0-9]+(?:\.[0-9]+)?)(?=\s|$)} $bare]
+    set value [lindex $values end]
+    set core 0
+    foreach source $core_sources {
+      if {[regexp -- "-from\\s+.*$source" $line]} {
+        set core 1
+      }
+    }
+    if {$core} {
+      lappend core_bounds $value
+    } else {
+      lappend other_bounds $value
+    }
+  }
+}
+set expected_period [dict get $mode_periods $::env(MODE)]
+check clock_period [expr {$clock_period ne "" && abs($clock_period - $expected_period) <= $period_tolerance}] \
+  "clk_core [expr {$clock_period eq {} ? {none} : $clock_period}] ps in $::env(MODE) mode" "$expected_period ps"
+proc off_bound {values bound} {
+  global period_tolerance
+  return [lmap value $values {
+    if {[string is double -strict $value] && abs($value - $bound) <= $period_tolerance} continue
+    set value
+  }]
+}
+set off_core [off_bound $core_bounds $core_period]
+check core_bounds [expr {[llength $core_bounds] == 3 && [llength $off_core] == 0}] \
+  "[llength $core_bounds] bounds {[lsort -unique $core_bounds]}" "3 at $core_period ps"
+set off_register [off_bound $other_bounds 4000]
+check register_bounds [expr {[llength $other_bounds] == 3 && [llength $off_register] == 0}] \
+  "[llength $other_bounds] bounds {[lsort -unique $other_bounds]}" "3 at 4000 ps"
 
 set references [regexp -all -- {-reference_pin} $text]
 check numbers [expr {$references == 0 && [dict exists $commands set_input_delay]}] \

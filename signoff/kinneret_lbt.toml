@@ -15,13 +15,17 @@ gds   = "build/kinneret_lbt/final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# The constraints take the core period in ps from the grade
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/kinneret_lbt_func.sdc"]
+vars = { CORE_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kinneret_lbt_shift.sdc"]
+vars = { CORE_PERIOD = "941" }
 
 # ----------------------------------------------------------------------------
 # Memories
