@@ -391,28 +391,13 @@ detailed_route \
 # gcells, which halves its time against 7 with the same result.
 #            size  offset  maze  drc  marker  fixed  decay  ripup  guide
 drt::step_dr 14    0       3     8    32      8      0.95   3      1
-# Markers that outlast two mending steps are mended off their nets' guides,
-# at twice the marker cost and four times the cost of a fixed shape. In the
-# 1200 MHz grade's first routed trial two M3 spacing markers between a
-# signal wire and a VSS via pad stayed through ten mending steps along the
-# guide. Ripping up every net of their tiles instead left the nets without
-# guides unroutable and took the markers from 2 to 300.
 set steps 1
 set offsets {-2 -5 -1 -3 -4 -6}
-set stalled 0
-set previous [detailed_route_num_drvs]
 while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
   set offset [lindex $offsets [expr {($steps - 1) % [llength $offsets]}]]
-  if {$stalled < 2} {
-    drt::step_dr 7 $offset 3 8 32 8 0.95 0 1
-  } else {
-    drt::step_dr 7 $offset 3 8 64 32 0.95 0 0
-  }
+  drt::step_dr 7 $offset 3 8 32 8 0.95 0 1
   incr steps
-  set count [detailed_route_num_drvs]
-  set stalled [expr {$count < $previous ? 0 : $stalled + 1}]
-  set previous $count
-  puts "eco: routing step $steps, $count violations"
+  puts "eco: routing step $steps, [detailed_route_num_drvs] violations"
 }
 drt::step_end
 
