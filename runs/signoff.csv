@@ -17,3 +17,21 @@ kinneret_lbt,setup_slack_ns,0.0462
 kinneret_lbt,synth_cells,59381
 kinneret_lbt,timed_endpoints,31360
 kinneret_lbt,wire_length_um,276615
+kinneret_lbt_1200,bench_sense_rate_permille,1000
+kinneret_lbt_1200,bench_sense_samples,12288
+kinneret_lbt_1200,bench_sense_stall_cycles,0
+kinneret_lbt_1200,bench_window_latency_cycles,93
+kinneret_lbt_1200,cell_area_um2,8548.17
+kinneret_lbt_1200,core_area_um2,23481.6
+kinneret_lbt_1200,die_area_um2,24162.3
+kinneret_lbt_1200,die_aspect,1.50043
+kinneret_lbt_1200,excepted_endpoints,340
+kinneret_lbt_1200,exceptions,16
+kinneret_lbt_1200,hold_slack_ns,0.009281
+kinneret_lbt_1200,max_delays_ns,4.833
+kinneret_lbt_1200,period_ns,0.833
+kinneret_lbt_1200,power_mw,91.1889
+kinneret_lbt_1200,setup_slack_ns,0.011959
+kinneret_lbt_1200,synth_cells,59381
+kinneret_lbt_1200,timed_endpoints,31360
+kinneret_lbt_1200,wire_length_um,276209
