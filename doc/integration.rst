@@ -12,19 +12,34 @@ macros inside it. The SoC places two instances, one for each 80 MHz carrier.
 Each instance has its own clock, reset, register, scan and supply pins, and
 its own keep-out for a thermal and process monitor.
 
-Every measured figure in this datasheet is marked with the run that gave
-it. Run 15, release 1.2, built commit 281aa8e by one ``make signoff`` from a
-clean checkout, and a second clean ``make signoff`` of 5860398 gave the same
-database and figures. It reorders the scan chains by clock leaf after the
-tree and repairs hold with 1,494 buffers in place of 3,862. Its figures stand
-in the clock section (5.1), the SRAM estimates (10.3) and the hold item of
-section 11. The other sections still give run 14 (commit e6b755f, release
-1.1). Run 15 has the same floorplan, pins, supply grid, keep-out and channel,
-as its layout check and view checks found, but its port slacks, power, arcs
-and cell counts were not read into this datasheet. The hand-off views are
-written from the database of the ECO stage, which repairs hold on the routed
-design. Limits are the specification's. Runs 14 and 15 are both signed off,
-and section 11 lists what stays open or rests on estimates.
+The block comes in two grades, built by the same flow from the same RTL.
+They differ in the core clock alone, and the 1200 MHz grade is a drop-in for
+the 1062.5 MHz grade. Each grade is built in a folder of its own and signed
+off under a configuration of its own.
+
+======================  ===========  ==========  =======================  ================================
+Grade                   Clock        Core clock  Build folder             Sign-off configuration
+======================  ===========  ==========  =======================  ================================
+``kinneret_lbt``        1062.5 MHz   941 ps      build/kinneret_lbt       signoff/kinneret_lbt.toml
+``kinneret_lbt_1200``   1200 MHz     833 ps      build/kinneret_lbt_1200  signoff/kinneret_lbt_1200.toml
+======================  ===========  ==========  =======================  ================================
+
+Both grades have the same outline, pins, macro places, supply straps,
+keep-out, channel and access area, so the SoC places either grade in the same
+spot with the same abstract. Each grade has its own netlists, parasitics,
+Liberty views, SDC views, power, slacks and cell counts (section 10.1).
+
+Every measured figure in this datasheet stands in a table of the datasheet's
+figures file, which ``scripts/integration_figures.py`` writes from the two
+build folders and the sign-off report of each grade. The first line of that
+file names the commit and the release run of each grade. A table has one
+column for each grade where the grades differ, and a single column where
+they must agree, in which case the script has found both builds equal. It
+takes a grade's sign-off report only if the sign-off read the final
+database of that grade's build folder, and it fails on any file, report
+section or line that it cannot read. The hand-off views are written from
+the database of the ECO stage, which repairs hold on the routed design. Limits are the specification's, and section 11
+lists what stays open or rests on estimates.
 
 Outline and pins
 ================
@@ -36,16 +51,14 @@ The block is a rectangle, and its outline is the die. Coordinates in this
 datasheet are in the block's own frame, with the origin at the south-west
 corner and orientation N.
 
-========================  ===============================================================
-Item                      Value (run 14)
-========================  ===============================================================
-Die                       190.404 × 126.900 µm (24,162 µm²)
-Core                      188.244 × 124.740 µm, inset 1.08 µm on every side
-Signal routing            M2 to M7, clock nets as well
-Supply grid               M1 and M2 rails, M5 and M6 straps, M8 and M9 grid
-Signal pins               M4 on the west and east edges, M5 on the north and south edges
-Supply pins               M9 straps over the block
-========================  ===============================================================
+.. include:: integration_figures.rst
+   :start-after: .. outline begins
+   :end-before: .. outline ends
+
+Signals, clock nets as well, are routed on M2 to M7. The supply grid has M1
+and M2 rails, M5 and M6 straps and an M8 and M9 grid. The signal pins are on
+M4 on the west and east edges and on M5 on the north and south edges, and
+the supply pins are the M9 straps over the block.
 
 Any orientation that keeps the M9 straps vertical (N, FN, S, FS) suits the
 SoC grid. The pin sides below are for orientation N, and mirroring moves them
@@ -55,60 +68,15 @@ Pin sides
 ---------
 
 Each interface sits on one stretch of one edge. Every signal pin is a
-0.192 × 0.024 µm shape on the die boundary, reaching 0.192 µm into the block.
+rectangle on the die boundary, of the size that the table's last row gives.
 Within a stretch the pins follow their names in order, buses by bit, from
 south to north on the west and east edges and from west to east on the north
-and south edges. The stretches below give the first and last pin centre.
+and south edges. The clock and test pins on the south edge stand in the
+order ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 36 8 8 8 40
-
-   * - Interface
-     - Pins
-     - Edge
-     - Layer
-     - Stretch (µm, run 14)
-   * - ``sense_*``
-     - 36
-     - west
-     - M4
-     - y 3.324 to 18.828
-   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
-     - 81
-     - west
-     - M4
-     - y 107.436 to 123.708
-   * - ``status_*``
-     - 65
-     - north
-     - M5
-     - x 87.516 to 132.876
-   * - ``txin_*``
-     - 35
-     - north
-     - M5
-     - x 144.252 to 186.684
-   * - ``txout_*``
-     - 35
-     - east
-     - M4
-     - y 83.052 to 122.508
-   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
-     - 4
-     - south
-     - M5
-     - x 92.940 to 97.452, in that order
-   * - ``scan_in``, ``scan_out``
-     - 24
-     - south
-     - M5
-     - x 6.684 to 183.756
-   * - ``VDD``, ``VSS``
-     - 12 each
-     - top
-     - M9
-     - section 3.1
+.. include:: integration_figures.rst
+   :start-after: .. pins begins
+   :end-before: .. pins ends
 
 The scan pins stand in pairs, input then output, with chain 11 first. Chains
 11 and 0 to 4 lie west of the clock pins, and chains 5 to 10 east of them.
@@ -123,57 +91,38 @@ The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the
 M9 straps of its own grid, which run north to south over nearly the whole
 height. Below them, M8 straps run east to west and are joined to M9 by via
 arrays inside the block. The M8 straps are not pins, and M8 over the block
-belongs to the block. Both layers use the same settings, a 1.6 µm strap every
-16.2 µm for each net, with ``VSS`` first and ``VDD`` 2.8 µm further on. The
-first ``VSS`` strap is centred 2.0 µm inside the core edge.
+belongs to the block. Both layers use the same width and pitch, with
+``VSS`` first in each pitch and ``VDD`` beside it. M5 straps, closer over the
+state memories, and M6 straps carry the supply from the M8 and M9 grid down
+to the M1 and M2 rails. Where an M6 strap crosses an M9 strap of its net, a
+via stack joins them with at most three columns of cuts, so that its M7 pad
+stays within the width that the kit's rules allow on M7.
 
-=====  ==========  ===  ======  ===========  ======  =============================  ===========
-Layer  Direction   Net  Width   Pitch        Count   Centres (µm, run 14)           Use
-=====  ==========  ===  ======  ===========  ======  =============================  ===========
-M9     vertical    VSS  1.6 µm  16.2 µm      12      x = 3.08 + 16.2 k,             pin
-                                                     y 1.071 to 125.937
-M9     vertical    VDD  1.6 µm  16.2 µm      12      x = 5.88 + 16.2 k,             pin
-                                                     y 1.071 to 125.829
-M8     horizontal  VSS  1.6 µm  16.2 µm      8       y = 3.08 + 16.2 k,             inside
-                                                     x 2.28 to 182.08
-M8     horizontal  VDD  1.6 µm  16.2 µm      8       y = 5.88 + 16.2 k,             inside
-                                                     x 5.08 to 184.88
-=====  ==========  ===  ======  ===========  ======  =============================  ===========
+.. include:: integration_figures.rst
+   :start-after: .. straps begins
+   :end-before: .. straps ends
 
 The SoC grid connects to the block at M9 only. Each SoC M9 strap over the
 block lies on one of its pins with the same centre and width, and the SoC's M8
-straps stop at the block's edge. If the SoC's M9 grid keeps the 16.2 µm pitch
-and the 2.8 µm offset between the nets, two instances in the same orientation
-fit it when their x origins differ by a whole number of pitches. The y
-position is free as far as the supply is concerned.
-
-Inside the block, M5 straps (0.120 µm, every 5.4 µm, and every 2.7 µm over
-the state memories) and M6 straps (0.288 µm, every 5.4 µm) carry the supply
-from the M8 and M9 grid down to the M1 and M2 rails. Where an M6 strap
-crosses an M9 strap of its net, a via stack joins them with at most three
-columns of cuts. Its M7 pad is therefore 0.516 µm across (run 14), within
-the 640 nm that the kit's rules allow as the width of M7.
+straps stop at the block's edge. If the SoC's M9 grid keeps the block's M9
+pitch and the offset between its ``VSS`` and ``VDD`` straps, two instances in
+the same orientation fit it when their x origins differ by a whole number of
+pitches. The y position is free as far as the supply is concerned.
 
 IR drop
 -------
 
 The static drop limit is 3% of the supply on each rail, and the block and the
-SoC grid share it, since their drops add. The block's share was taken from
-the sign-off run with the supply held ideal over the twelve M9 pin shapes of
-each net, at TT and with the workload power of section 9. The drop along the
-SoC's M9 straps and above, down to the block's pins, is the SoC's share.
+SoC grid share it, since their drops add. The block's share is the sign-off's,
+with the supply held ideal over the M9 pin shapes of each net, at TT and with
+the workload power of section 9. The drop along the SoC's M9 straps and above,
+down to the block's pins, is the SoC's share.
 
-=====  ======================  ======================  ======================
-Rail   Block's drop (run 14)   Worst place (µm)        Left for the SoC grid
-=====  ======================  ======================  ======================
-VDD    0.91% (6.35 mV)         (61.996, 42.24)         2.09%
-VSS    0.88% (6.13 mV)         (138.424, 104.496)      2.12%
-=====  ======================  ======================  ======================
+.. include:: integration_figures.rst
+   :start-after: .. ir_drop begins
+   :end-before: .. ir_drop ends
 
-Both worst places lie on SRAM macros, the ``VDD`` one on the state SRAM
-``u_pfb_fir.u_state_o2`` west of the keep-out and the ``VSS`` one on the page
-SRAM ``u_tx_mask.u_page_a`` north-east of it. The power figures under this
-drop rest on the SRAM estimates (section 10.3).
+The power figures under this drop rest on the SRAM estimates (section 10.3).
 
 Keep-out
 ========
@@ -182,12 +131,9 @@ Each instance leaves a square free for the SoC's thermal and process
 monitor. It is 6% of the die, centred at 60% of the width and 45% of the
 height, computed from the die and rounded outward to the placement grid.
 
-=========================  ====================================================
-Item                       Value (run 14)
-=========================  ====================================================
-Square                     x 95.148 to 133.380 µm, y 37.935 to 76.275 µm
-Share of the die           6.07%
-=========================  ====================================================
+.. include:: integration_figures.rst
+   :start-after: .. keepout begins
+   :end-before: .. keepout ends
 
 The layers inside the square are used as follows.
 
@@ -204,9 +150,7 @@ M8 and M9                            the block's supply grid
 
 The monitor may therefore place its cells and route on M1 to M4 within the
 square. Above M4 it reaches the SoC only through the channel below. The
-abstract leaves the same layers open there (section 10.1). The layout check
-of run 14 found no cell, fill or decap and no M1 to M4 wire or supply shape
-of the block in the square.
+abstract leaves the same layers open there (section 10.1).
 
 Channel to the monitor
 ----------------------
@@ -216,28 +160,23 @@ east edge, and an access area in the square where the SoC's wires drop onto
 the monitor's M4 pins. The figures below are for the block in orientation N,
 with the origin at its lower left corner.
 
-=============================  ====================================================
-Item                           Value (run 14)
-=============================  ====================================================
-East edge stretch              y 56.257 to 60.713 µm at x 190.404 µm, no pin there
-Channel                        x 125.952 to 190.404 µm, y 56.257 to 60.713 µm, on M6
-Tracks                         69 M6 tracks at 64 nm
-Access area                    x 125.952 to 130.800 µm, y 56.257 to 60.713 µm
-Layers in the access area      V4, M5, V5 and M6, with M4 below open over the square
-Supply                         ``VDD`` and ``VSS`` of the SoC, run through the channel
-=============================  ====================================================
+.. include:: integration_figures.rst
+   :start-after: .. channel begins
+   :end-before: .. channel ends
 
-The channel is sized for 32 signal wires and a ``VDD`` and ``VSS`` pair of
-120 nm wires with 72 nm of spacing, which take 38 of the 69 tracks. The
-monitor's signal and supply pins must lie on M4 under the access area. The
-SoC routes along the channel on M6 only. The block's M5 and M7 wires and
-eleven pairs of its M5 straps cross under and over the channel, and its M6
-straps run 136 nm from each side of it, so the SoC's wires keep the kit's
-spacing to them. The monitor takes its supply from the SoC's grid through
-the channel, because the block offers no supply landing in the square and
-its own IR drop budget does not cover the monitor's current. The layout
-check of run 14 found no shape of the block on M6 in the channel and none
-on V4 to M6 in the access area.
+In the access area, V4, M5, V5 and M6 are free for the SoC, with M4 below
+open over the square. The SoC runs its own ``VDD`` and ``VSS`` through the
+channel.
+
+The channel is sized for 32 signal wires and a ``VDD`` and ``VSS`` pair of 120
+nm wires with 72 nm of spacing, which take 38 of the M6 tracks in the channel.
+The monitor's signal and supply pins must lie on M4 under the access area. The
+SoC routes along the channel on M6 only. The block's M5 and M7 wires and some
+of its M5 straps cross under and over the channel, and its M6 straps keep
+clear of each side of it by the kit's spacing to the SoC's wires. The monitor
+takes its supply from the SoC's grid through the channel, because the block
+offers no supply landing in the square and its own IR drop budget does not
+cover the monitor's current.
 
 Clocks and resets
 =================
@@ -251,12 +190,15 @@ handshake (section 8) and the two reset releases are the only crossings. In
 shift mode both clocks run at 10 ns, and since no scan chain crosses between
 them, their phase is free there too.
 
-===========  ============  ========  =====================================================
-Clock        Function      Shift     Domain
-===========  ============  ========  =====================================================
-clk_core     941 ps        10 ns     datapath, detection, TX mask, register bank, SRAMs
-clk_reg      4.0 ns        10 ns     register port front end
-===========  ============  ========  =====================================================
+===========  ====================  ========  =====================================================
+Clock        Function              Shift     Domain
+===========  ====================  ========  =====================================================
+clk_core     941 ps or 833 ps      10 ns     datapath, detection, TX mask, register bank, SRAMs
+clk_reg      4.0 ns                10 ns     register port front end
+===========  ====================  ========  =====================================================
+
+The function-mode period of ``clk_core`` is the grade's core clock of
+section 1, and ``clk_reg`` runs at 4.0 ns in both grades.
 
 Each tree is built inside the block, and its insertion delay must be taken
 into the SoC's clock tree. The port budgets of section 6 count from the mean
@@ -264,33 +206,23 @@ arrival of the clock at the block's registers, which the following table
 gives at each corner (SS at 0.63 V and 100 °C, TT at 0.70 V, FF at 0.77 V
 and 0 °C).
 
-========================================  ============  ============  ============
-Figure (run 15)                           SS            TT            FF
-========================================  ============  ============  ============
-``clk_core`` mean arrival at registers    284.1 ps      208.4 ps      166.5 ps
-``clk_core`` worst port register          14.1 ps       10.0 ps       8.4 ps
-``clk_reg`` mean arrival at registers     89.3 ps       63.4 ps       49.7 ps
-========================================  ============  ============  ============
+.. include:: integration_figures.rst
+   :start-after: .. clock_tree begins
+   :end-before: .. clock_tree ends
 
-The worst port register is the largest distance from the mean among the 219
-registers that ``clk_core`` ports meet, against a limit of 5% of the period
-(47.05 ps). All 219 stay within it at every corner. The worst, the TX input
-register ``u_tx_mask.input_entry_0[17]``, has its clock at 298.2 ps at SS
-against the mean of 284.1 ps. The 79 port registers of ``clk_reg`` stay
-within 2.9 ps of their mean at SS. The sign-off's clock skew over the
-``clk_core`` registers is 40.0 ps at SS, and the spread at TT and FF was not
-read in run 15. The ``clk_core`` slew is at most 41.0 ps at TT against a
-limit of 60 ps.
+A worst port register is the largest distance from the mean among the
+registers that the clock's ports meet, against a limit of 5% of the period,
+which is 47.05 ps at 941 ps and 41.65 ps at 833 ps for ``clk_core``. The
+clock slew limit is 60 ps at TT.
 
-The tree is built from ``BUFx12_ASAP7_75t_L`` at every level with 846 clock
-buffers. Each SRAM's clock pin hangs on the earliest leaf within 15 µm of
-it, and each scan chain is ordered by the clock leaf of its flip-flops once
-the tree is built (section 7). Hold is repaired to 10 ps at FF after the
-tree, 12 ps after global route and 10 ps in the ECO stage, on top of the
-8 ps of hold uncertainty, and the flow keeps at least 5 ps at FF on the
-final extraction. Timing inside the block allows 28 ps of setup
-and 8 ps of hold uncertainty and derates of 5% on cells and nets, 10% on the
-SRAM macros.
+The tree is built from ``BUFx12_ASAP7_75t_L`` at every level. Each SRAM's
+clock pin hangs on the earliest leaf within 15 µm of it, and each scan chain
+is ordered by the clock leaf of its flip-flops once the tree is built (section
+7). Hold is repaired to 10 ps at FF after the tree, 12 ps after global route
+and 10 ps in the ECO stage, on top of the 8 ps of hold uncertainty, and the
+flow keeps at least 5 ps at FF on the final extraction. Timing inside the
+block allows 28 ps of setup and 8 ps of hold uncertainty and derates of 5% on
+cells and nets, 10% on the SRAM macros.
 
 Resets
 ------
@@ -313,8 +245,8 @@ logic behind it is in reset. The resets are sequenced as follows.
 
 1. At power-up, hold both resets low with both clocks running. The testbench
    holds both for 36 core cycles before the first release, and the
-   gate-level runs of the final netlist from random and all-ones starts pass
-   with that (run 14).
+   four-state reset check of each grade's final netlist passes with that
+   (section 11).
 2. Release the resets in either order and at any phase. Each release takes
    effect after two rising edges of its own clock. A register request that
    waits while the core is in reset is served once the core is out of reset,
@@ -340,21 +272,23 @@ limits. Each counts from the mean clock arrival at the block's registers
 (section 5.1) and applies to an interface's handshake signals in both
 directions.
 
-=================  ===========  ===================  ===================  ===============
-Interface          Clock        Input delay          Output delay         Left inside
-                                (max, min)           (max, min)           the block
-=================  ===========  ===================  ===================  ===============
-``sense_*``        clk_core     375 ps, 0            375 ps, 0            566 ps
-``txin_*``         clk_core     470 ps, 0            470 ps, 0            471 ps
-``txout_*``        clk_core     375 ps, 0            375 ps, 0            566 ps
-``status_*``       clk_core     none                 515 ps, 0            426 ps
+=================  ===========  ===================  ===================  ====================
+Interface          Clock        Input delay          Output delay         Left inside the
+                                (max, min)           (max, min)           block, 941 ps and
+                                                                          833 ps
+=================  ===========  ===================  ===================  ====================
+``sense_*``        clk_core     375 ps, 0            375 ps, 0            566 ps, 458 ps
+``txin_*``         clk_core     470 ps, 0            470 ps, 0            471 ps, 363 ps
+``txout_*``        clk_core     375 ps, 0            375 ps, 0            566 ps, 458 ps
+``status_*``       clk_core     none                 515 ps, 0            426 ps, 318 ps
 ``reg_*``          clk_reg      1.8 ns, 0            1.8 ns, 0            2.2 ns
-``scan_*``, func   by chain     375 ps, 0            375 ps, 0            566 ps
+``scan_*``, func   by chain     375 ps, 0            375 ps, 0            566 ps, 458 ps
 ``scan_*``, shift  by chain     3.0 ns, 0            3.0 ns, 0            7.0 ns
-=================  ===========  ===================  ===================  ===============
+=================  ===========  ===================  ===================  ====================
 
-In shift mode the function ports keep their function-mode budgets, while the
-tester holds them still. Scan ports of chains 0 to 10 are timed to
+The budgets are the same in both grades, so what is left inside the block
+shrinks with the core period. In shift mode the function ports keep their
+function-mode budgets, while the tester holds them still. Scan ports of chains 0 to 10 are timed to
 ``clk_core`` and those of chain 11 to ``clk_reg``. The resets have no budget.
 Inside the block each is bounded to one period of its own clock from the pin
 to its synchronizers.
@@ -374,79 +308,44 @@ The budgets assume the following of the logic on the other side.
   their ``tready`` outputs are registers. ``status_valid`` cannot be held
   off, so the MAC scheduler takes every beat.
 
-Every port has a buffer of its own at the pin, and hold repair has added
-buffers behind most inputs. Past these buffers each port meets a register,
+Every port has a buffer of its own at the pin, and hold repair adds
+buffers behind inputs. Past these buffers each port meets a register,
 except two inputs. ``txin_tvalid`` also sets the count and write pointer of
 the TX input skid buffer and the next ``txin_tready``. ``txout_tready``
 drives the load enable of the TX output registers through one mux level,
 because a registered ready would lose one beat and repeat the next when it
-falls for one cycle.
+falls for one cycle. Once the 28 ps of setup uncertainty is taken off, this
+path keeps 538 ps inside the block at 941 ps and 430 ps at 833 ps.
 
 The worst slacks at the ports follow, in function mode and for the scan ports
 in shift mode. Each is what is left beyond the budget above, with the
-uncertainty and derates of section 5.1.
+uncertainty and derates of section 5.1, timed on each grade's final
+database and extraction.
 
-=================  =========  ===================  ===================  ==============================
-Ports              Direction  Setup at SS          Hold at FF           Worst pin (setup, hold)
-                              (run 14)             (run 14)
-=================  =========  ===================  ===================  ==============================
-``sense_*``        in         325.8 ps             23.9 ps              ``sense_tdata[23]``,
-                                                                        ``sense_tdata[25]``
-``sense_tready``   out        392.6 ps             55.3 ps
-``txin_*``         in         134.4 ps             21.0 ps              ``txin_tvalid``,
-                                                                        ``txin_tdata[18]``
-``txin_tready``    out        239.8 ps             82.8 ps
-``txout_tready``   in         128.6 ps             19.0 ps
-``txout_*``        out        376.8 ps             51.0 ps              ``txout_tvalid``,
-                                                                        ``txout_tlast``
-``status_*``       out        164.0 ps             52.7 ps              ``status_data[63]``,
-                                                                        ``status_data[16]``
-``reg_*``          in         2,036.7 ps           16.7 ps              ``reg_wdata[7]``,
-                                                                        ``reg_addr[1]``
-``reg_*``          out        2,006.6 ps           49.6 ps              ``reg_rdata[1]``, ``reg_ack``
-``scan_in``        in         6,758.2 ps           13.8 ps              ``scan_in[0]``, ``scan_in[11]``
-``scan_out``       out        6,763.5 ps           43.5 ps              ``scan_out[11]``, ``scan_out[10]``
-=================  =========  ===================  ===================  ==============================
-
-``txout_tready`` has the smallest setup slack of the ports. Its path at SS
-passes one hold buffer and the port buffer, then the load enable logic and a
-placement repair buffer, before the mux level, and ends at
-``u_tx_mask.txout_tdata[1]``. The block's worst setup path lies inside the
-FFT (section 11).
+.. include:: integration_figures.rst
+   :start-after: .. port_slacks begins
+   :end-before: .. port_slacks ends
 
 Scan chains
 ===========
 
-The block has 12 chains, shifted at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. The chains are stitched by location after global
-placement, and each stays within one clock. Once the clock tree is built,
-each chain is reordered so that flip-flops on one clock leaf follow each
-other and the chain passes from leaf to leaf in order of arrival, latest
-first, which keeps most links free of hold buffers. ASAP7's scan flip-flops have
-only an inverted output, so a chain of odd length returns its input
-inverted. The chains of run 14 follow, with the polarity that the shift
-simulation saw at the final netlist.
+The block has 12 chains, shifted at 100 MHz with ``scan_en`` and ``test_mode``
+at 1. The chains are stitched by location after global placement, and each
+stays within one clock. Once the clock tree is built, each chain is reordered
+so that flip-flops on one clock leaf follow each other and the chain passes
+from leaf to leaf in order of arrival, latest first, which keeps most links
+free of hold buffers. ASAP7's scan flip-flops have only an inverted output, so
+a chain of odd length returns its input inverted. The chains of each grade
+follow, with the polarity that the shift simulation saw at its final netlist.
 
-=====  ==========  ===========  ===========
-Chain  Clock       Flip-flops   Polarity
-=====  ==========  ===========  ===========
-0      clk_core    676          true
-1      clk_core    677          inverted
-2      clk_core    677          inverted
-3      clk_core    676          true
-4      clk_core    677          inverted
-5      clk_core    677          inverted
-6      clk_core    677          inverted
-7      clk_core    676          true
-8      clk_core    677          inverted
-9      clk_core    677          inverted
-10     clk_core    677          inverted
-11     clk_reg     129          inverted
-=====  ==========  ===========  ===========
+.. include:: integration_figures.rst
+   :start-after: .. scan_chains begins
+   :end-before: .. scan_chains ends
 
 The 14 synchronizer, reset-synchronizer and asynchronously cleared handshake
-flip-flops are on no chain. In run 14 a random stream passed through all 12
-chains of the final netlist at 10 ns with no mismatch.
+flip-flops are on no chain. The shift simulation passes a random stream
+through all 12 chains of each grade's final netlist at 10 ns and compares
+every cycle (section 11).
 
 Register port handshake
 =======================
@@ -475,7 +374,8 @@ Step  Clock       Event
 
 The fields and the read data stay stable while the levels that qualify them
 cross, so only the two levels pass synchronizers. The constraints bound the
-crossing paths as follows, each without a hold check.
+crossing paths as follows, each without a hold check. One core period is
+941 ps in ``kinneret_lbt`` and 833 ps in ``kinneret_lbt_1200``.
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +386,10 @@ crossing paths as follows, each without a hold check.
      - Bound
    * - ``u_reg_port.request_level``
      - ``u_reg_bridge.u_request_sync``, first stage
-     - 941 ps
+     - one core period
    * - ``u_reg_port.request_write*``, ``u_reg_port.request_address*``
      - ``u_reg_bridge.bus_write*``, ``u_reg_bridge.bus_address*``
-     - 941 ps
+     - one core period
    * - ``u_reg_bridge.acknowledge_level``
      - ``u_reg_port.u_acknowledge_sync``, first stage
      - 4.0 ns
@@ -506,32 +406,26 @@ Once the register bank performs a write to ``SWAP``, the swap request takes
 two register stages to the TX mask, as a page access does. A swap and a page
 write performed in one core cycle therefore meet a symbol boundary together,
 as the interface datasheet's section on page writes, swaps and symbol
-boundaries gives. The testbench's swap boundary run passes on the final
-netlist too (run 14).
+boundaries gives. The testbench's swap boundary run covers this case.
 
 Power at TT
 ===========
 
-Power was computed at TT on the routed design with its extracted parasitics,
-from the activity of the testbench's full-rate workload at 941 ps and 4.0 ns.
-The activity comes from a simulation without cell delays, so glitch power is
-left out. The SRAMs have typical-only views, and their power is counted both
-by their Liberty and by the specification's estimates of 3.5 mW for each
-``fakeram_256x64`` and 2 mW for each ``fakeram7_256x32``.
+Power is the sign-off's, at TT on the routed design with its extracted
+parasitics, from the activity of the testbench's full-rate workload at each
+grade's core period and 4.0 ns. The activity comes from a simulation without
+cell delays, so glitch power is left out. The SRAMs have typical-only views,
+and their power is counted both by their Liberty and by the specification's
+estimates. These are 3.5 mW for each ``fakeram_256x64`` and 2 mW for each
+``fakeram7_256x32`` in ``kinneret_lbt``, and 3.95 mW and 2.26 mW in
+``kinneret_lbt_1200``.
 
-====================================================  ====================
-Part                                                  Power at TT (run 14)
-====================================================  ====================
-Clock tree                                            7.4 mW
-Sequential cells                                      10.8 mW
-Combinational cells                                   13.8 mW
-SRAMs by their Liberty (8 macros)                     24.1 mW
-SRAMs by estimate (6 × 3.5 mW and 2 × 2 mW)           25.0 mW
-Total of one instance                                 81.1 mW
-====================================================  ====================
+.. include:: integration_figures.rst
+   :start-after: .. power begins
+   :end-before: .. power ends
 
-Leakage (1.1 mW in run 14, 1.0 mW of it in the SRAMs' Liberty) is included
-in the parts above.
+The sign-off gives leakage by Liberty alone, and it is included in the parts
+above.
 
 Hand-off
 ========
@@ -539,12 +433,15 @@ Hand-off
 Views
 -----
 
-The block is handed off as the views below, all written from run 14's
-post-ECO database. The abstract, the Liberty views, the physical netlist and
-the SDC files name the script and the commit that wrote them on their first
-line. Each view was checked as it was built, the abstract, the Liberty views
+The block is handed off as the views below. Each grade's views are written
+from its own post-ECO database into its own build folder, and only the
+abstract is shared, since the grades have the same outline, pins and
+obstructions. The abstract, the Liberty views, the physical netlist and the
+SDC files name the script and the commit that wrote them on their first
+line. Each view is checked as it is built, the abstract, the Liberty views
 and the physical netlist against the netlist and the DEF, and each SDC file
-against the source constraints (section 10.2). Every check passed.
+against the source constraints (section 10.2). The checks' results stand in
+section 11.
 
 .. list-table::
    :header-rows: 1
@@ -552,19 +449,20 @@ against the source constraints (section 10.2). Every check passed.
 
    * - View
      - Content
+   * - ``abstract/kinneret_lbt.lef``
+     - shared by both grades. Outline, signal pins, M9 supply pins and
+       obstructions.
    * - ``final.gds``
      - layout with fill, decap and tap cells. The SRAM cells are empty,
        since the kit has no layout for them.
-   * - ``abstract/kinneret_lbt.lef``
-     - outline, signal pins, M9 supply pins and obstructions
    * - ``final_slow.lib``, ``final_typical.lib``, ``final_fast.lib``
      - Liberty in function mode at SS, TT and FF (section 10.2)
    * - ``final.v``
      - logical netlist, without fill, decap and tap cells
    * - ``final_physical.v``
-     - netlist of every cell, with the 40,042 fill, 41,039 decap and 3,358
-       tap cells of run 14, and with ``VDD`` and ``VSS`` as ports that every
-       cell's supply pins connect to, for LVS
+     - netlist of every cell, with the fill, decap and tap cells, and with
+       ``VDD`` and ``VSS`` as ports that every cell's supply pins connect
+       to, for LVS
    * - ``final.spef``
      - parasitics by the kit's single set of extraction rules, which serves
        all three corners
@@ -573,16 +471,31 @@ against the source constraints (section 10.2). Every check passed.
        (``slow``, ``typical``, ``fast``), with the routed clock arrivals
        written as numbers (section 10.2)
 
+Every view but the abstract is written for each grade, in that grade's build
+folder of section 1. The abstract is written in both folders, and the two
+files must be equal line for line apart from their first line, which names
+the commit. The figures script compares them.
+
+.. include:: integration_figures.rst
+   :start-after: .. abstract begins
+   :end-before: .. abstract ends
+
+The cells of each grade's layout, which ``final_physical.v`` lists, are
+counted as follows.
+
+.. include:: integration_figures.rst
+   :start-after: .. physical_cells begins
+   :end-before: .. physical_cells ends
+
 The abstract obstructs every routing and cut layer from M1 to M8 over the
 whole outline, except for an opening at each signal pin by its layer's
 spacing. Over the monitor's square, M1 to M4 and the cuts V0 to V3 are left
 open, and V4 and the layers above stay obstructed except in the access area,
-where V4, M5, V5 and M6 are open. M6 is also open over the channel to the
-east edge (section 4.1). M9 is obstructed except
-for twelve columns 6.4 µm wide that run the full height, each holding one
-``VSS`` and one ``VDD`` strap with 1.0 µm of clearance beside them. The SoC
-can therefore run its own M9 supply straps along the block's pins and no
-other M9 wire over the block.
+where V4, M5, V5 and M6 are open. M6 is also open over the channel to the east
+edge (section 4.1). M9 is obstructed except for one column over each ``VSS``
+and ``VDD`` pair of pins, which runs the full height with 1.0 µm of clearance
+beside the straps. The SoC can therefore run its own M9 supply straps along
+the block's pins and no other M9 wire over the block.
 
 Timing views
 ------------
@@ -600,19 +513,14 @@ reach the delay arcs but not the setup and hold arcs. Those arcs are
 therefore optimistic against the block's own sign-off by the derate on their
 paths inside the block.
 
-The table below gives one input and one output as examples. Setup and hold
-refer to the rising edge at the clock pin. A negative setup means that the
-data may settle after that edge, because the clock reaches the registers
-later than the data does. The clock-to-output figures are at 5.76 fF, the
-table point nearest the 5 fF load of the block's constraints.
+The table below gives one input and one output of each grade as examples.
+Setup and hold refer to the rising edge at the clock pin. A negative setup
+means that the data may settle after that edge, because the clock reaches
+the registers later than the data does.
 
-=======================================  ==================  ==================  ==================
-Arc (run 14), rise and fall              SS                  TT                  FF
-=======================================  ==================  ==================  ==================
-``sense_tdata[0]`` setup to clk_core     −96.3, −86.2 ps     −86.7, −85.3 ps     −79.4, −80.1 ps
-``sense_tdata[0]`` hold to clk_core      124.5, 121.8 ps     105.9, 108.6 ps     94.4, 101.5 ps
-``txout_tvalid`` clock to output         395.0, 390.2 ps     292.6, 290.1 ps     233.4, 232.6 ps
-=======================================  ==================  ==================  ==================
+.. include:: integration_figures.rst
+   :start-after: .. arcs begins
+   :end-before: .. arcs ends
 
 ``sense_tdata[0]`` meets the port register ``u_sense_input.port_beat[0]``,
 and ``txout_tvalid`` leaves the register ``u_tx_mask.txout_tvalid``. Neither
@@ -628,9 +536,10 @@ Its port budgets are written as numbers. An input delay is the budget plus
 the arrival at a reference register's clock pin near the mean of section
 5.1, and an output delay is the budget less that arrival, with the late
 arrival for ``-max`` and the early one for ``-min``. Each file states its
-reference pins and arrivals in its header. Timed alone on run 14's database,
-each file gave the same worst and total slack, endpoint count and slack at
-every port as the block's source constraints, within 0.01 ps.
+reference pins and arrivals in its header. The SDC check times each file
+alone on its grade's final database and compares the worst and total slack,
+the endpoint count and the slack at every port with those of the block's
+source constraints, within 0.01 ps.
 
 Estimates
 ---------
@@ -638,15 +547,9 @@ Estimates
 The SRAMs have typical-only views in the kit, so every figure that rests on
 them is an estimate. These are the following.
 
-* Timing of paths to and from the SRAMs, which carries a 10% derate. In run
-  15 the worst such path has 293.8 ps of setup slack at SS, from the read
-  data of the page SRAM ``u_tx_mask.u_page_a`` to the TX gain registers, and
-  the worst hold slack is 7.8 ps at FF, at the write data input ``wd_in[7]``
-  of the state SRAM ``u_pfb_fir.u_state_e2``. Both were timed with the
-  block's constraints in a session of their corner on run 15's final
-  database, since the sign-off lists only the worst path of each endpoint.
-  The hold path is also the block's worst hold path at FF in the sign-off,
-  so the block's hold margin is an estimate too.
+* Timing of paths to and from the SRAMs, which carries a 10% derate. Where
+  the block's worst hold path at FF ends at an SRAM pin, the block's hold
+  margin is an estimate too.
 * The power of section 9 and the IR drop of section 3.2.
 * The SRAM areas of the GDS, which are empty, so DRC and LVS took the SRAMs as
   their LEF pins alone.
@@ -654,39 +557,28 @@ them is an estimate. These are the following.
 Open items
 ==========
 
-Run 14 ends its sign-off with ``SIGNOFF PASS``. Its 29 applicable checks
-passed, lock and record among them. Five did not apply, each for a stated
-reason. The configuration freezes nothing, the kit has no antenna rules, no
-rebuilt view and no hardened block without a netlist are listed, and no
-fault is listed for the run. The record check held the run's figures within
-2% of the block's recorded sign-off figures. The project's own checks passed
-on the same build, the scan shift through all 12 chains, the reset
-four-state check, the layout check (SLVT cells 5.03%, utilization 58.24%,
-keep-out and channel) and the accumulator loop, with 327.0 ps of setup
-slack at SS.
+Each grade is signed off under its own configuration, and the project's own
+checks run on the same build, the scan shift through all 12 chains, the
+reset four-state check, the layout check of SLVT share, utilization,
+keep-out and channel, and the accumulator loop's setup slack at SS. The
+view checks and the SDC checks of section 10 ran when the views were
+written. The verdicts and the checks' results of each grade follow. A check
+that did not apply gives its reason in the sign-off report.
 
-Run 14 differs from run 11 in the channel of section 4.1 and in its ECO
-stage, whose database gives the views. The stage added 8 hold buffers on
-run 14's routed database and routed them and 150 nets near them again to
-zero markers. No entry stands in the block's list of known misses.
+.. include:: integration_figures.rst
+   :start-after: .. verdicts begins
+   :end-before: .. verdicts ends
 
-The sign-off slacks of run 14 follow. Hold is the same in both modes.
+The sign-off's worst slacks of each grade follow.
 
-=============  ============  ============  ============
-Check          SS            TT            FF
-=============  ============  ============  ============
-Setup, func    44.2 ps       225.4 ps      274.9 ps
-Setup, shift   494.9 ps      605.5 ps      667.1 ps
-Hold           27.0 ps       15.6 ps       5.3 ps
-=============  ============  ============  ============
+.. include:: integration_figures.rst
+   :start-after: .. signoff_slacks begins
+   :end-before: .. signoff_slacks ends
 
-The worst setup path at SS runs inside the FFT's first twiddle multiplier,
-from ``u_fft64.u_twiddle_1.rom_data_imag[2]`` to
-``u_fft64.u_twiddle_1.imag_by_imag_high[18]``. Every ``clk_core`` port
-register stays within the 5% port skew limit (section 5.1). No pin exceeds
-the 320 ps slew limit, and the worst slew is 282.2 ps at FF. The DRC deck
-found no marker beyond those of stock blocks in the windows that it read,
-and LVS found no open or short (run 14).
+The sign-off also holds every ``clk_core`` port register to the port skew
+limit of section 5.1 and every pin to the 320 ps slew limit. The DRC deck
+and LVS run in the sign-off of each grade, within the limits that the items
+below state.
 
 The items below stand open. The first concerns the block's margin, and the
 others rest on what the kit and the checks provide.
@@ -698,8 +590,8 @@ others rest on what the kit and the checks provide.
    * - Item
      - State
    * - Hold at FF
-     - 7.8 ps in run 15, at the write data input ``wd_in[7]`` of the state
-       SRAM ``u_pfb_fir.u_state_e2``, a path that rests on the SRAM's
+     - The hold slack at FF of each grade stands in the sign-off slack
+       table. Where its path ends at an SRAM pin, it rests on the SRAM's
        typical-only view. The ECO stage repairs once, before it routes, on
        an estimate for the nets it changes, and keeps the 5 ps that the flow
        asks of the final extraction.
@@ -709,7 +601,7 @@ others rest on what the kit and the checks provide.
        therefore optimistic against the block's own sign-off by the derate
        on their paths inside the block (section 10.2).
    * - DRC sample
-     - The DRC deck read 52 of the die's 260 windows, and the other 208 were
+     - The DRC deck reads a sample of the die's windows, and the others are
        not checked.
    * - LVS without devices
      - The kit has no LVS deck. LVS traced the GDS's metal and vias to the
