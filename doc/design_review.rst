@@ -13,7 +13,8 @@ Every row below states a failing case that can be shown, its severity, the fix
 that the design carries or the reason for none, and the test or run that
 covers it. Rows R1 to R10 come from the review of the plan. Rows R11 to R14
 come from a second reading of the plan against the same requirements, and
-rows from R15 on were found while the specification was written.
+rows from R15 on were found while the specification was written. Rows G1 to
+G4 come from a reading of the plan for the 1200 MHz grade.
 
 Findings
 ========
@@ -207,3 +208,51 @@ project's own checks on their final views (records in ``runs/``).
      - A zero seed loads as ``16'h0001``.
      - ``test=access``
      - pass, runs 05 and 06
+
+   * - G1
+     - The outline is fixed, and the released netlist fills 53.8% of the
+       core. A synthesis for 833 ps that grew the cells by 3.9% would start
+       the grade at 55.1%, outside 54% ± 1, while the die area goal still
+       passed on the unchanged die.
+     - high
+     - The 1200 MHz grade synthesizes to the released netlist and takes the
+       released die as it stands. Setup comes from repair at placement, at
+       the tree and after global route, whose first move is a Vt swap at
+       equal footprint.
+     - the placed-design check on the grade's netlist in CI, and each trial
+       of run 16
+     - 53.82% in every trial and in run 16
+
+   * - G2
+     - ``core_bound`` stays 941 ps in the shared constraints at an 833 ps
+       clock, so the bounds of one core period on the register handshake
+       and the reset release are 108 ps longer than one period.
+     - medium
+     - The constraints take ``clk_core`` and the three core bounds from
+       ``CORE_PERIOD``, which the flow sets from the grade and each sign-off
+       configuration passes to both modes.
+     - the mode SDC check on each grade's six SDC views, seen to fail on a
+       941 ps bound in the 1200 MHz grade's function mode view, and the
+       sign-off exceptions check
+     - pass, run 16, both grades
+
+   * - G3
+     - SLVT given first to the accumulator loop, which has about +229 ps at
+       833 ps, spends leakage and hold slack at FF and recovers none of the
+       62 ps.
+     - medium
+     - Repair swaps Vt in order of slack at 833 ps, which puts the new SLVT
+       cells in the twiddle multipliers. The loop keeps the SLVT cells that
+       synthesis gives it in both grades and gains none.
+     - the grade's SLVT by unit and worst paths at SS in run 16's record
+     - pass, run 16
+
+   * - G4
+     - Locking the grade's limits makes the lock check of release 1.2's
+       commits fail, since they lack the file.
+     - low
+     - Release 1.2 stands on run 15 as recorded. From commit 75db862 both
+       grades are signed off from each release commit.
+     - the sign-off of both grades from one commit
+     - open: run 16 signs off the 1062.5 MHz grade, and the 1200 MHz
+       grade's routing check fails on two markers

@@ -19,7 +19,7 @@ The clock, reset and test ports sit on the south edge.
 =================  =====  ======  ==============================================
 Port               Dir    Width   Function
 =================  =====  ======  ==============================================
-clk_core           in     1       core clock, 941 ps
+clk_core           in     1       core clock, 941 ps or 833 ps by grade
 rst_core_n         in     1       core reset, active low, asynchronous assert
 scan_en            in     1       scan shift enable
 test_mode          in     1       test mode, clock gates open

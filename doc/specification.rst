@@ -32,7 +32,7 @@ The main figures of the block follow.
 =============================  ==========================================
 Item                           Value
 =============================  ==========================================
-Core clock ``clk_core``        941 ps (1.0627 GHz)
+Core clock ``clk_core``        941 ps or 833 ps, by grade (section 19)
 Register clock ``clk_reg``     4.0 ns, asynchronous to the core
 Sensing input                  8 antennas, 10-bit I and Q, one sample a cycle
 Symbol                         512 samples (8 antenna blocks of 64)
@@ -65,12 +65,13 @@ Clocks
 The block has two clocks, asynchronous to each other. The SDC clock names
 equal the port names.
 
-===========  ============  ===========  ===================================================
-Clock        Function      Shift        Domain
-===========  ============  ===========  ===================================================
-clk_core     0.941 ns      10 ns        datapath, detection, TX mask, register bank, SRAMs
-clk_reg      4.0 ns        10 ns        register port front end (``reg_port``)
-===========  ============  ===========  ===================================================
+===========  ======================  ===========  ===================================================
+Clock        Function                Shift        Domain
+===========  ======================  ===========  ===================================================
+clk_core     0.941 ns, or 0.833 ns   10 ns        datapath, detection, TX mask, register bank, SRAMs
+             in the 1200 MHz grade
+clk_reg      4.0 ns                  10 ns        register port front end (``reg_port``)
+===========  ======================  ===========  ===================================================
 
 The only crossings are the register handshake (``reg_port`` to ``reg_bridge``
 and back, two-flop synchronizers on the request and acknowledge levels) and the
@@ -740,7 +741,8 @@ the registers at ports within 14.1 ps of the mean.
 
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
-derate on the data path and on a tree of about 300 ps are taken off. The
+derate on the data path and on a tree of about 300 ps are taken off, and
+the 1200 MHz grade's 833 ps leaves about 742 ps. The
 filter's multipliers take two stages, the twiddle multipliers three, the
 squares of the bin power two, and the accumulator loop one, as the pipeline
 tables give. SLVT is kept below 25% of the cells at placement, so that the
@@ -828,3 +830,76 @@ chains 0 to 10 hold the 7,443 of ``clk_core`` at 676 or 677 each. The
 synchronizers, the reset synchronizers and the asynchronously cleared
 handshake flip-flops (14 in all) are not on chains. ASAP7's scan flip-flops
 have only an inverted output, so each chain inverts at every stage.
+
+Grades
+======
+
+The block is built in two grades from the same RTL and top module. The
+1200 MHz grade serves the SoC's faster part and is a drop-in for the
+1062.5 MHz grade. It has the same ports, outline, pin places, macro places,
+M8 and M9 supply straps, monitor square, channel and access area, so that the
+chip's floorplan takes either grade's abstract unchanged. Each grade has its
+own sign-off configuration, build folder and hand-off views. The grades
+differ in the items below.
+
+===============================  ======================  ======================
+Item                             1062.5 MHz grade        1200 MHz grade
+===============================  ======================  ======================
+Name and build folder            ``kinneret_lbt``        ``kinneret_lbt_1200``
+``clk_core``, function mode      941 ps                  833 ps
+Share of cycles with a sample    92.5%                   81.9%
+Window latency of 93 cycles      87.5 ns                 77.5 ns
+SRAM power for IR drop           3.5 and 2 mW            3.95 and 2.26 mW
+Die                              sized from the netlist  the 1062.5 MHz die
+===============================  ======================  ======================
+
+``clk_reg`` stays at 4.0 ns and shift mode at 10 ns. Uncertainty, derates,
+corners, port budgets in picoseconds, the SLVT cap, the IR drop limit and
+the layers are the same in both grades. Latency, sensing rate and stalls are
+counted in cycles, and the same testbench judges both grades at their own
+core period.
+
+Clocking by grade
+-----------------
+
+The constraints take the core period in picoseconds from ``CORE_PERIOD``.
+The flow sets it from ``GRADE``, and each sign-off configuration passes it to
+both modes. Four constraints are written from it: the ``clk_core`` clock in
+function mode, and the bounds of one core period on the request level into
+its synchronizer, on the held request into the core's bus registers and on
+``rst_core_n`` into the reset synchronizers. These bounds hold in shift mode
+too. The bounds of one register period stay at 4.0 ns. The mode check of the
+views reads the ``clk_core`` period and all six bounds in every mode and
+corner file against the grade.
+
+Budgets by grade
+----------------
+
+The neighbouring blocks keep their delays in picoseconds at the faster
+clock, so every port budget of the integration datasheet holds in both
+grades. What the budget leaves inside the block shrinks with the period, as
+the table below gives before uncertainty and derates.
+
+=============================  =========  ======================  ======================
+Interface                      Budget     Left at 941 ps          Left at 833 ps
+=============================  =========  ======================  ======================
+``sense_*``, ``txout_*``       375 ps     566 ps                  458 ps
+``txin_*``                     470 ps     471 ps                  363 ps
+``status_*``                   515 ps     426 ps                  318 ps
+``reg_*``                      1.8 ns     2.2 ns                  2.2 ns
+=============================  =========  ======================  ======================
+
+``txout_tready``, the one input without a register behind it, has about
+540 ps at 941 ps and about 430 ps at 833 ps to reach the load enable of the
+TX output registers, once the 28 ps of setup uncertainty is taken off.
+
+Implementation by grade
+-----------------------
+
+The 1200 MHz grade synthesizes to the same netlist as the 1062.5 MHz grade
+and takes that grade's die, 190.404 × 126.900 µm, as it stands. Its
+starting utilization is therefore the same, and it must stay within the
+floorplan check's 54% ± 1. The period falls by 108 ps, and the setup that
+it needs comes from the implementation, area-neutral means first. The flow
+settings that differ by grade stand together in the flow's settings with
+their reasons.
