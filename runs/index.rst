@@ -19,7 +19,10 @@ stage with its wires near new cells routed again, on run 11's, with a
 sign-off of its database. Run 14 is one ``make signoff`` from a clean
 checkout with the monitor's channel and the ECO stage, and is release 1.1.
 Run 15 is the same with scan chains ordered by clock leaf and SRAMs clocked
-from the earliest leaf near them, and is release 1.2.
+from the earliest leaf near them, and is release 1.2. Run 16 is one ``make
+signoff`` of both grades from a clean checkout, the 1062.5 MHz grade at
+941 ps and the 1200 MHz grade at 833 ps, with a row for each. The 1200 MHz
+grade's router left two markers, so run 16 is not a release.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -40,6 +43,8 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 13     ECO, signed off        a990be6       +38.6       0         +10.0     --           0 and 0      13,578
 14     sign-off, channel      e6b755f       +44.2       0         +5.3      0            0 and 0      13,577
 15     sign-off, hold repair  281aa8e       +46.2       0         +7.8      0            0 and 0      13,405
+16     sign-off, 941 ps       22ccd8d       +46.2       0         +7.8      0            0 and 0      13,405
+16     sign-off, 833 ps       22ccd8d       +12.0       0         +9.3      0            0 and 2      13,464
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
