@@ -287,6 +287,12 @@ the bound on the request level set back to 941 ps::
 
 In run 16 all twelve views of the two grades pass it.
 
+At 056b11f, ``signoff run signoff/kinneret_lbt.toml --release`` on run 16's
+build ends ``SIGNOFF PASS`` with 29 checks passed. The 1200 MHz grade's
+sign-off at that commit started ahead of the checkout's update and read the
+old pending row for its record, which failed, with the record's other 20
+items within 2% and the routing check open. It was not run again.
+
 What was not done
 =================
 
