@@ -99,6 +99,7 @@ reg  [3:0]  enable_pending;
 reg  [3:0]  disable_pending;
 reg  [3:0]  success_pending;
 reg  [3:0]  failure_pending;
+reg  [15:0] seed_captured;
 
 wire [15:0] command_set;
 
@@ -118,6 +119,15 @@ always @(posedge clock) begin
         success_pending <= (assess_valid ? 4'd0 : success_pending) | command_set[11:8];
         failure_pending <= (assess_valid ? 4'd0 : failure_pending) | command_set[15:12];
         seed_pending    <= (assess_valid ? 1'b0 : seed_pending) | seed_write;
+    end
+end
+
+// The seed is taken with its own write pulse, so that the value loaded at a
+// window end and the pending flag always belong to the same write. reg_bank's
+// seed register changes one cycle ahead of seed_write.
+always @(posedge clock) begin
+    if (seed_write) begin
+        seed_captured <= seed;
     end
 end
 
@@ -261,7 +271,7 @@ always @* begin
         end
 
         // Backoff generator, seeded in place of a step
-        lfsr_seeded = seed ^ SEED_OFFSET[16 * s +: 16];
+        lfsr_seeded = seed_captured ^ SEED_OFFSET[16 * s +: 16];
         if (seed_pending) begin
             lfsr_next[16 * s +: 16] = (lfsr_seeded == 16'd0) ? 16'd1 : lfsr_seeded;
         end else begin

@@ -230,11 +230,12 @@ always @(posedge clock) begin
     end
 end
 
+// Entry bits 31:28 are reserved, so they are stored as zero and read as zero
 always @(posedge clock) begin
     if (page_start) begin
         page_write      <= bus_write;
         page_address    <= bus_address[7:0];
-        page_write_data <= bus_write_data;
+        page_write_data <= {4'd0, bus_write_data[27:0]};
     end
 end
 
