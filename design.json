@@ -62,12 +62,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +then=power",
       "+test=load925",
       "+test=reset_core +then=shift_reset",
-      "+test=reset_reg",
+      "+test=reset_reg +then=page_reserved",
       "+test=framing",
-      "+test=access",
+      "+test=access +then=seed_boundary",
       "+test=commit +then=commit_boundary",
       "+test=saturation +then=bins",
       "+test=txstall",

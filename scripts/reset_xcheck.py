@@ -14,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 BENCH_TOP   = "reset_xcheck_tb"
 BENCH_FILE  = "scripts/reset_xcheck_tb.v"
-MODEL_FILES = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v"]
+MODEL_FILES = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v", "tb/clock_gate_cell.v"]
 KIT_MODELS  = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v"
 
 CONTROL_OUTPUTS = ["sense_tready", "txin_tready", "txout_tvalid", "txout_tlast",

@@ -32,11 +32,15 @@ localparam int          REPEAT_WINDOW       = 1024;
 localparam int          COMMIT_RESUME       = 384;
 localparam int          SHIFT_CYCLES        = 1024;
 localparam real         SHIFT_PERIOD_NS     = 10.0;
+localparam int          SEED_LAUNCH_FIRST   = 66;
+localparam int          SEED_LAUNCHES       = 30;
+localparam int          SEED_RESUME         = 384;
 
 localparam bit [11:0]   ADDRESS_ID          = 12'h000;
 localparam bit [11:0]   ADDRESS_STATUS      = 12'h001;
 localparam bit [11:0]   ADDRESS_COMMIT      = 12'h002;
 localparam bit [11:0]   ADDRESS_COMMAND     = 12'h003;
+localparam bit [11:0]   ADDRESS_SEED        = 12'h004;
 localparam bit [11:0]   ADDRESS_CONFIG      = 12'h005;
 localparam bit [11:0]   ADDRESS_SWAP        = 12'h006;
 localparam bit [11:0]   ADDRESS_MAP         = 12'h008;
@@ -47,6 +51,7 @@ localparam bit [11:0]   ADDRESS_PAGE        = 12'h100;
 
 localparam bit [31:0]   ID_BASE             = 32'h4B4C_0000;
 localparam bit [31:0]   CONFIG_RESET        = 32'h0000_82A4;
+localparam bit [31:0]   SEED_CONFIG         = 32'h0000_82AA;
 
 localparam int          GAP_NONE            = 0;
 localparam int          GAP_LOAD925         = 1;
@@ -1188,7 +1193,7 @@ task automatic register_reset_probe(bit write);
     register_expect(ADDRESS_ID, 32'hFFFF_0000, ID_BASE, "first access after register reset");
     if (write) begin
         register_read(ADDRESS_PAGE + 12'd200, value);
-        if (value !== old_value && value !== ~old_value)
+        if (value !== old_value && value !== page_stored(~old_value))
             fail($sformatf("page entry written across a register reset reads %h", value));
     end
     kind    = write ? "write" : "read";
@@ -1303,13 +1308,19 @@ endtask
 // Pages
 // ----------------------------------------------------------------------------
 
+// Entry bits 31:28 are reserved and read as zero, so the page images hold
+// what an entry reads back.
+function automatic bit [31:0] page_stored(bit [31:0] entry);
+    return {4'h0, entry[27:0]};
+endfunction
+
 task automatic write_page(bit [31:0] entries [0:255]);
     bit shadow;
     shadow = !mirror_active_page;
     for (int prb = 0; prb < TX_PRBS; prb++) begin
         int ticket;
         ticket = register_push(1'b1, ADDRESS_PAGE + 12'(prb), entries[prb]);
-        page_image[shadow][prb] = entries[prb];
+        page_image[shadow][prb] = page_stored(entries[prb]);
     end
     register_drain();
     page_known[shadow] = 1'b1;
@@ -1445,7 +1456,7 @@ task automatic boundary_write_trial(int symbol_start, int delay, int prb);
     incoming = !mirror_active_page;
     value    = page_image[incoming][prb] ^ 32'h0000_0A5A;
     if (value == page_image[!incoming][prb])
-        value = value ^ 32'h8000_0000;
+        value = value ^ 32'h0000_0001;
 
     // Both outcomes must differ on some beat of the written PRB
     discriminates = 1'b0;
@@ -1801,7 +1812,7 @@ task automatic test_swap();
     request_swap();
     page_two[9] = page_two[9] ^ 32'h00FF_F0FF;
     register_write(ADDRESS_PAGE + 12'd9, page_two[9]);
-    page_image[!mirror_active_page][9] = page_two[9];
+    page_image[!mirror_active_page][9] = page_stored(page_two[9]);
     start_tx(tx_pointer, tx_pointer + 1);
     wait_tx_drained("swap at the boundary");
     register_expect(ADDRESS_STATUS, 32'h0000_0070, 32'h0000_0040, "STATUS after the second swap");
@@ -2124,7 +2135,7 @@ task automatic page_launch_trial(int delay, int prb, output bit ahead);
     incoming = !mirror_active_page;
     value    = page_image[incoming][prb] ^ 32'h0000_0A5A;
     if (value == page_image[!incoming][prb])
-        value = value ^ 32'h8000_0000;
+        value = value ^ 32'h0000_0001;
     if (!prb_shows(symbol_start, prb, value, page_image[incoming][prb]))
         fail($sformatf("launched page write to PRB %0d would not show in the TX output", prb));
 
@@ -2674,6 +2685,408 @@ task automatic test_shift_reset();
 endtask
 
 // ----------------------------------------------------------------------------
+// Page entry reserved bits
+// ----------------------------------------------------------------------------
+
+// Bits 31:28 of an entry are reserved. Patterns written to both macros must
+// read back with those bits zero and the rest unchanged. Only entries written
+// here are read, since an entry is undefined until it is written.
+task automatic page_reserved_pass(string page_name, bit [31:0] flip);
+    int         entries  [6] = '{5, 0, 216, 100, 101, 6};
+    bit [31:0]  patterns [6] = '{32'hF000_0123, 32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h8000_0000, 32'h7ABC_DEF0, 32'h0FFF_FFFF};
+    bit [31:0]  value;
+    bit [31:0]  readback;
+    for (int k = 0; k < 6; k++) begin
+        value = patterns[k] ^ flip;
+        register_write(ADDRESS_PAGE + 12'(entries[k]), value);
+        page_image[!mirror_active_page][entries[k]] = page_stored(value);
+    end
+    for (int k = 0; k < 6; k++) begin
+        value = patterns[k] ^ flip;
+        register_read(ADDRESS_PAGE + 12'(entries[k]), readback);
+        if (readback !== page_stored(value))
+            fail($sformatf("PAGE entry %0d of page %s reads %h after a write of %h, expected %h with reserved bits 31:28 zero",
+                           entries[k], page_name, readback, value, page_stored(value)));
+    end
+    $display("page_reserved: page %s, 6 entries read back with bits 31:28 zero", page_name);
+endtask
+
+task automatic test_page_reserved();
+    generate_tx(1, 12);
+    tx_expect_mode = EXPECT_MIRROR;
+    register_expect(ADDRESS_STATUS, 32'h0000_0070, 32'h0, "STATUS before the first swap");
+    page_reserved_pass("B", 32'h0000_0000);
+
+    // One boundary swaps page B in, so that page A becomes the shadow page
+    request_swap();
+    start_tx(0, 13);
+    wait_tx_drained("swap for the reserved bits");
+    register_expect(ADDRESS_STATUS, 32'h0000_0070, 32'h0000_0060, "STATUS after the swap");
+    page_reserved_pass("A", 32'h0135_7924);
+endtask
+
+// ----------------------------------------------------------------------------
+// Seed against the window end
+// ----------------------------------------------------------------------------
+
+// Backoff generator of the specification
+function automatic bit [15:0] backoff_load(bit [15:0] seed, int subband);
+    bit [15:0] value;
+    value = seed ^ (16'h1111 * 16'(subband));
+    return value == 16'h0 ? 16'h0001 : value;
+endfunction
+
+function automatic bit [15:0] backoff_step(bit [15:0] value);
+    return (value >> 1) ^ (value[0] ? 16'hB400 : 16'h0000);
+endfunction
+
+function automatic bit seed_pair_shows(bit [15:0] first, bit [15:0] second);
+    for (int subband = 0; subband < 2; subband++)
+        if (10'(backoff_load(first, subband)) == 10'(backoff_load(second, subband)))
+            return 1'b0;
+    for (int subband = 2; subband < 4; subband++)
+        if (10'(backoff_step(backoff_load(second, subband))) == 10'(backoff_load(second, subband)))
+            return 1'b0;
+    return 1'b1;
+endfunction
+
+function automatic string seed_source(bit [9:0] draw, bit [15:0] first, bit [15:0] second, int subband);
+    if (draw == 10'(backoff_load(first, subband)))
+        return "A";
+    if (draw == 10'(backoff_load(second, subband)))
+        return "B";
+    if (draw == 10'(backoff_step(backoff_load(second, subband))))
+        return "B stepped";
+    return "neither";
+endfunction
+
+int      seed_beat_base;
+longint  seed_end_offset;
+bit      seed_end_seen;
+
+task automatic seed_draw(int subband, string what);
+    bit [31:0] state;
+    register_read(ADDRESS_STATE + 12'(subband), state);
+    if (state[1:0] !== 2'd1 || state[23:14] !== 10'd1023 || state[13:4] !== last_status[24 + 10 * subband +: 10])
+        fail($sformatf("%s: ACCESS_STATE%0d reads %h, expected DEFER with CW 1023 and N of status %h", what, subband, state, last_status));
+endtask
+
+// Seed A is written with window W stopped 384 samples before its end, so it
+// loads at that end. Seed B is launched `delay` core cycles after W's last
+// sample is accepted. Subbands 0 and 1 draw at W+1 from the value that W's end
+// left, and subbands 2 and 3 draw at W+2 from the value that W+1's end left.
+// B either merged with A (B loaded at W, stepped at W+1, nothing pending
+// after W) or came after W's end (A loaded at W, B pending after W and
+// loaded at W+1).
+task automatic seed_launch_trial(int delay, bit [15:0] first, bit [15:0] second, output bit merged);
+    int         window;
+    int         ticket;
+    longint     edge_ps;
+    longint     edge_cycle;
+    longint     write_first;
+    longint     write_last;
+    longint     end_cycle;
+    bit [31:0]  status;
+    bit         pending;
+    bit [9:0]   draws [0:3];
+    bit [9:0]   merged_draw [0:3];
+    bit [9:0]   after_draw  [0:3];
+    bit         fits_merged;
+    bit         fits_after;
+    string      line;
+
+    window     = (sense_pointer + SEED_RESUME + 64) / SYMBOL_SAMPLES;
+    sense_stop = (window + 1) * SYMBOL_SAMPLES - SEED_RESUME;
+    wait (sense_pointer >= sense_stop);
+    wait_beats(seed_beat_base + window, "window before a launched seed");
+    if (last_status[15:8] !== 8'h00)
+        fail($sformatf("seed_boundary: machines not OFF before window %0d, status %h", window, last_status));
+    register_expect(ADDRESS_STATUS, 32'h0000_0080, 32'h0, "STATUS.seed_pending before seed A");
+    register_write(ADDRESS_SEED, {16'h0, first});
+    register_expect(ADDRESS_STATUS, 32'h0000_0080, 32'h0000_0080, "STATUS.seed_pending after seed A");
+
+    find_launch(delay + SEED_RESUME + LAUNCH_LEAD, edge_ps, edge_cycle);
+    fork
+        launch_write(edge_ps, ADDRESS_SEED, {16'h0, second}, ticket);
+        begin
+            wait_until_cycle(edge_cycle - longint'(delay + SEED_RESUME));
+            sense_stop = 1 << 30;
+        end
+    join
+    register_wait(ticket);
+    check_launch(edge_cycle);
+    write_first = request_rise_cycle - 1;
+    write_last  = ack_rise_cycle;
+    wait (sense_pointer >= (window + 1) * SYMBOL_SAMPLES);
+    if (edge_cycle - window_end_last != longint'(delay))
+        fail($sformatf("window end accepted %0d cycles before the launch, %0d intended", edge_cycle - window_end_last, delay));
+
+    // Window W. The state machines take its end one cycle before the beat.
+    wait_beats(seed_beat_base + window + 1, "window of a launched seed");
+    end_cycle = last_status_cycle - 1;
+    if (!seed_end_seen)
+        seed_end_offset = last_status_cycle - window_end_last;
+    else if (last_status_cycle - window_end_last != seed_end_offset)
+        fail($sformatf("status beat %0d cycles after the window's last sample, earlier %0d", last_status_cycle - window_end_last, seed_end_offset));
+    seed_end_seen = 1'b1;
+    register_read(ADDRESS_STATUS, status);
+    pending = status[7];
+    register_expect(ADDRESS_SEED, 32'hFFFF_FFFF, {16'h0, second}, "LFSR_SEED after two writes");
+    register_write(ADDRESS_COMMAND, 32'h0000_0003);
+
+    // Draws from the values after W and after W+1
+    wait_beats(seed_beat_base + window + 2, "first draw after a launched seed");
+    for (int subband = 0; subband < 2; subband++) begin
+        draws[subband] = last_status[24 + 10 * subband +: 10];
+        seed_draw(subband, "first draw after a launched seed");
+    end
+    register_expect(ADDRESS_STATUS, 32'h0000_0080, 32'h0, "STATUS.seed_pending one window end after a launched seed");
+    register_write(ADDRESS_COMMAND, 32'h0000_003C);
+    wait_beats(seed_beat_base + window + 3, "second draw after a launched seed");
+    for (int subband = 2; subband < 4; subband++) begin
+        draws[subband] = last_status[24 + 10 * subband +: 10];
+        seed_draw(subband, "second draw after a launched seed");
+    end
+    if (last_status[15:8] !== 8'h50)
+        fail($sformatf("seed_boundary: status %h after the second draw, expected subbands 2 and 3 in DEFER", last_status));
+    register_write(ADDRESS_COMMAND, 32'h0000_00C0);
+
+    // The two outcomes that the ordering allows
+    for (int subband = 0; subband < 2; subband++) begin
+        merged_draw[subband] = 10'(backoff_load(second, subband));
+        after_draw[subband]  = 10'(backoff_load(first, subband));
+    end
+    for (int subband = 2; subband < 4; subband++) begin
+        merged_draw[subband] = 10'(backoff_step(backoff_load(second, subband)));
+        after_draw[subband]  = 10'(backoff_load(second, subband));
+    end
+    fits_merged = !pending;
+    fits_after  = pending;
+    for (int subband = 0; subband < 4; subband++) begin
+        fits_merged = fits_merged && draws[subband] == merged_draw[subband];
+        fits_after  = fits_after && draws[subband] == after_draw[subband];
+    end
+    line = $sformatf("delay %0d, seed_pending %0d after the window end, window end left %s, next end left %s",
+                     delay, pending, seed_source(draws[0], first, second, 0), seed_source(draws[2], first, second, 2));
+    if (!fits_merged && !fits_after)
+        fail($sformatf("seed B launched %0d cycles after the last sample matches neither allowed outcome: %s (A %h, B %h, draws %0d %0d %0d %0d)",
+                       delay, line, first, second, draws[0], draws[1], draws[2], draws[3]));
+    merged = fits_merged;
+    if (merged && write_first >= end_cycle + BOUNDARY_SLACK || !merged && write_last < end_cycle - BOUNDARY_SLACK)
+        fail($sformatf("seed B between cycles %0d and %0d placed %s a window end at cycle %0d",
+                       write_first, write_last, pick(merged, "before", "after"), end_cycle));
+    $display("seed_boundary: %s, B %s", line, pick(merged, "merged with A", "after the window end"));
+endtask
+
+// Seeds written in pairs across a window end. Every outcome must be one that
+// the ordering allows, and the sweep must see both.
+task automatic test_seed_boundary();
+    bit [31:0]  state;
+    bit [31:0]  generator;
+    bit [15:0]  first;
+    bit [15:0]  second;
+    bit         merged [SEED_LAUNCHES];
+    int         merges;
+    int         last_merge;
+
+    register_write(ADDRESS_CONFIG, SEED_CONFIG);
+    register_write(ADDRESS_COMMIT, 32'h1);
+    sense_source   = SOURCE_IDLE;
+    sense_gap_mode = GAP_NONE;
+    sense_pointer  = 0;
+    sense_stop     = 1 << 30;
+    sense_enable   = 1'b1;
+    seed_beat_base = beat_count;
+    seed_end_seen  = 1'b0;
+    wait_beats(seed_beat_base + 2, "seed setup");
+    register_write(ADDRESS_COMMAND, 32'h0000_00F0);
+    wait_beats(seed_beat_base + 4, "seed setup");
+    for (int subband = 0; subband < 4; subband++) begin
+        register_read(ADDRESS_STATE + 12'(subband), state);
+        if (state[1:0] !== 2'd0 || state[23:14] !== 10'd1023)
+            fail($sformatf("seed_boundary: ACCESS_STATE%0d reads %h after the disable, expected OFF with CW 1023", subband, state));
+    end
+
+    generator  = 32'h0F06_5A17;
+    merges     = 0;
+    last_merge = -1;
+    for (int k = 0; k < SEED_LAUNCHES; k++) begin
+        do begin
+            first     = generator[15:0];
+            second    = generator[31:16];
+            generator = lfsr_step(lfsr_step(generator));
+        end while (!seed_pair_shows(first, second));
+        seed_launch_trial(SEED_LAUNCH_FIRST + k, first, second, merged[k]);
+        if (k > 0 && merged[k] > merged[k - 1])
+            fail($sformatf("seed B at delay %0d merged, one at delay %0d came after the window end", SEED_LAUNCH_FIRST + k, SEED_LAUNCH_FIRST + k - 1));
+        if (merged[k]) begin
+            merges++;
+            last_merge = k;
+        end
+    end
+    sense_stop = sense_pointer;
+    wait_cycles(4);
+    sense_enable = 1'b0;
+    if (merges == 0 || merges == SEED_LAUNCHES)
+        fail($sformatf("seed sweep does not cross the window end: %0d of %0d seeds merged", merges, SEED_LAUNCHES));
+    $display("seed_boundary: seeds launched %0d to %0d cycles after the last sample merged, %0d to %0d came after the window end",
+             SEED_LAUNCH_FIRST, SEED_LAUNCH_FIRST + last_merge, SEED_LAUNCH_FIRST + last_merge + 1, SEED_LAUNCH_FIRST + SEED_LAUNCHES - 1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Power workload
+// ----------------------------------------------------------------------------
+
+// The power stretch is the run of cycles from the first in which a sample
+// and a subcarrier of a gained symbol are both accepted up to the last
+// cycle in which both still are.
+bit      power_watch;
+bit      power_open;
+bit      power_closed;
+int      power_tx_first;
+longint  power_first_cycle;
+longint  power_last_cycle;
+longint  power_last_ps;
+longint  power_samples;
+longint  power_beats;
+
+initial begin
+    power_watch  = 1'b0;
+    power_open   = 1'b0;
+    power_closed = 1'b0;
+end
+
+always @(posedge clk_core) begin
+    bit sample_taken;
+    bit beat_taken;
+    sample_taken = sense_tvalid && sense_tready;
+    beat_taken   = txin_tvalid && txin_tready && tx_pointer >= power_tx_first;
+    if (power_watch && !power_closed) begin
+        if (sample_taken && beat_taken) begin
+            if (!power_open) begin
+                power_open        = 1'b1;
+                power_first_cycle = core_cycle;
+                $display("FIGURE power_from_ns %0d", now_ps() / 1000);
+            end
+            power_last_cycle = core_cycle;
+            power_last_ps    = now_ps();
+            power_samples    = power_samples + 1;
+            power_beats      = power_beats + 1;
+        end else if (power_open) begin
+            power_closed = 1'b1;
+            $display("FIGURE power_to_ns %0d", (power_last_ps + 999) / 1000);
+        end
+    end
+end
+
+// Every subband granted with no occupancy limit, a page with non-zero gains
+// swapped in, and the workload's samples at one a cycle beside a TX stream at
+// one subcarrier a cycle. TX output is bit-exact against the mirror, and each
+// window's energies against the model, since the workload's map and
+// thresholds are committed and the filter holds only the idle zeros before.
+task automatic test_power();
+    bit [31:0]  page_one [0:255];
+    bit [31:0]  thresholds [0:3];
+    bit [35:0]  energy [0:3];
+    bit [63:0]  status;
+    bit [3:0]   busy;
+    int         partial;
+    int         stop;
+    longint     gained;
+
+    partial = 300;
+    generate_page(32'h7E57_0F0F, page_one);
+    generate_tx(5, partial);
+    tx_expect_mode = EXPECT_MIRROR;
+    tx_valid_mode  = 0;
+    tx_ready_mode  = 0;
+    establish_granted(4'hF);
+
+    // Workload map and thresholds, committed while the idle stream runs on
+    load_sense_case("workload");
+    for (int k = 0; k < write_length; k++) begin
+        bit [11:0] address;
+        address = write_vectors[k][43:32];
+        if (address >= ADDRESS_MAP && address < ADDRESS_THRESHOLD + 12'd4) begin
+            void'(register_push(1'b1, address, write_vectors[k][31:0]));
+            if (address >= ADDRESS_THRESHOLD)
+                thresholds[int'(address - ADDRESS_THRESHOLD)] = write_vectors[k][31:0];
+        end
+    end
+    register_write(ADDRESS_COMMIT, 32'h1);
+    stop       = (sense_pointer / SYMBOL_SAMPLES + 2) * SYMBOL_SAMPLES;
+    sense_stop = stop;
+    sense_enable = 1'b1;
+    wait (sense_pointer >= stop);
+    wait_cycles(4);
+    sense_enable = 1'b0;
+    wait_cycles(200);
+    if (window_end_cycles.size() != 0)
+        fail("power: idle windows without their status beats");
+    register_expect(ADDRESS_STATUS, 32'h0000_0008, 32'h0, "STATUS.commit_pending before the power stretch");
+    if (granted_now !== 4'hF || last_status[15:8] !== 8'hFF)
+        fail($sformatf("power: subbands not all granted before the stretch, status %h", last_status));
+
+    // Page swapped in at the boundary after the partial symbol
+    write_page(page_one);
+    request_swap();
+    start_tx(0, partial);
+    wait_tx_drained("partial symbol before the power stretch");
+
+    // Both streams at full rate
+    power_tx_first = partial;
+    power_samples  = 0;
+    power_beats    = 0;
+    power_open     = 1'b0;
+    power_closed   = 1'b0;
+    power_watch    = 1'b1;
+    case_beat_base = beat_count;
+    sense_source   = SOURCE_FILE;
+    sense_gap_mode = GAP_NONE;
+    sense_pointer  = 0;
+    sense_stop     = sense_length;
+    @(posedge clk_core);
+    #(period_ns * 0.1);
+    start_tx(partial, tx_length);
+    sense_enable = 1'b1;
+    for (int beat = 1; beat <= window_length; beat++) begin
+        wait_beats(case_beat_base + beat, "power");
+        read_window_energy("power", energy, status);
+        for (int subband = 0; subband < 4; subband++) begin
+            if (energy[subband] !== window_vectors[beat - 1][36 * subband +: 36])
+                fail($sformatf("power window %0d ENERGY%0d reads %h, expected %h", beat - 1, subband, energy[subband], window_vectors[beat - 1][36 * subband +: 36]));
+            busy[subband] = energy[subband][35:4] >= thresholds[subband];
+        end
+        if (status[3:0] !== busy || status[7:4] !== 4'hF || status[15:8] !== 8'hFF || status[17:16] !== 2'b00
+            || status[18] !== window_vectors[beat - 1][144 + 18] || status[23:19] !== 5'(beat_count - 1))
+            fail($sformatf("power window %0d status %h, expected busy %h, all granted, clean, sequence %0d", beat - 1, status, busy, (beat_count - 1) % 32));
+    end
+    wait (sense_pointer >= sense_stop);
+    wait_cycles(4);
+    sense_enable = 1'b0;
+    wait_tx_drained("power");
+    power_watch = 1'b0;
+    if (!power_closed)
+        fail("power stretch never closed");
+
+    // Full rate on both streams throughout the stretch
+    if (power_samples != longint'(sense_length) || power_last_cycle - power_first_cycle + 1 != power_samples)
+        fail($sformatf("power stretch of %0d cycles holds %0d pairs of %0d samples", power_last_cycle - power_first_cycle + 1, power_samples, sense_length));
+    if (sense_stall_cycles != 0)
+        fail($sformatf("power: sensing input stalled for %0d cycles", sense_stall_cycles));
+    gained = tx_out_count - longint'(partial);
+    if (tx_in_count != longint'(tx_length) || tx_out_count != longint'(tx_length))
+        fail($sformatf("power: %0d TX beats in and %0d out of %0d", tx_in_count, tx_out_count, tx_length));
+    if (10 * tx_nonzero_count < 9 * gained)
+        fail($sformatf("power: only %0d of %0d TX output beats after the swap are non-zero", tx_nonzero_count, gained));
+    check_case_end("power");
+    $display("FIGURE power_sense_samples %0d", power_samples);
+    $display("FIGURE power_tx_beats %0d", power_beats);
+    $display("power: %0d cycles with a sample and a subcarrier accepted in each, %0d windows bit-exact, %0d of %0d TX beats non-zero after the swap",
+             power_last_cycle - power_first_cycle + 1, window_length, tx_nonzero_count, gained);
+endtask
+
+// ----------------------------------------------------------------------------
 // Run selection
 // ----------------------------------------------------------------------------
 
@@ -2755,6 +3168,9 @@ task automatic run_test(string name);
         "swap_boundary":   begin watchdog_cycles = core_cycle + 200000; test_swap_boundary();       end
         "commit_boundary": begin watchdog_cycles = core_cycle + 200000; test_commit_boundary();     end
         "shift_reset":     begin watchdog_cycles = core_cycle + 100000; test_shift_reset();         end
+        "page_reserved":   begin watchdog_cycles = core_cycle + 100000; test_page_reserved();       end
+        "seed_boundary":   begin watchdog_cycles = core_cycle + 200000; test_seed_boundary();       end
+        "power":           begin watchdog_cycles = core_cycle + 100000; test_power();               end
         default:           fail({"unknown test ", name});
     endcase
     wait_cycles(50);
