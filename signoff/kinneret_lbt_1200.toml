@@ -28,6 +28,19 @@ sdc  = ["constraints/kinneret_lbt_shift.sdc"]
 vars = { CORE_PERIOD = "833" }
 
 # ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+
+# The power test follows the workload in one run. Activity is taken over the
+# stretch in which it accepts a sample and a gained TX subcarrier in every
+# cycle, with every subband granted.
+
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 
