@@ -198,7 +198,9 @@ clk_reg      4.0 ns                10 ns     register port front end
 ===========  ====================  ========  =====================================================
 
 The function-mode period of ``clk_core`` is the grade's core clock of
-section 1, and ``clk_reg`` runs at 4.0 ns in both grades.
+section 1, and ``clk_reg`` runs at 4.0 ns in both grades. ``clk_reg`` may
+stop at any point, between or during accesses, and an access completes once
+it runs again.
 
 Each tree is built inside the block, and its insertion delay must be taken
 into the SoC's clock tree. The port budgets of section 6 count from the mean
@@ -245,14 +247,15 @@ logic behind it is in reset. The resets are sequenced as follows.
 
 1. At power-up, hold both resets low with both clocks running. The testbench
    holds both for 36 core cycles before the first release, and the
-   four-state reset check of each grade's final netlist passes with that
+   four-state reset check, which simulates the RTL, passes with that
    (section 11).
 2. Release the resets in either order and at any phase. Each release takes
    effect after two rising edges of its own clock. A register request that
    waits while the core is in reset is served once the core is out of reset,
    and ``reg_ack`` never rises during a core reset.
-3. ``sense_tready`` and ``txin_tready`` rise in the first cycle after the
-   core's synchronized release. The sensing input then discards samples up
+3. ``sense_tready`` and ``txin_tready`` rise at the third rising edge of
+   ``clk_core`` after ``rst_core_n`` rises, so the first beat is taken at the
+   fourth. The sensing input then discards samples up
    to the first one with ``sense_tuser``.
 4. TX gains stay at zero until software has written the shadow page and
    swapped it in, and the TX stream has been aligned on ``txin_tlast``. SRAM
@@ -559,7 +562,7 @@ Open items
 
 Each grade is signed off under its own configuration, and the project's own
 checks run on the same build, the scan shift through all 12 chains, the
-reset four-state check, the layout check of SLVT share, utilization,
+reset four-state check on the RTL, the layout check of SLVT share, utilization,
 keep-out and channel, and the accumulator loop's setup slack at SS. The
 view checks and the SDC checks of section 10 ran when the views were
 written. The verdicts and the checks' results of each grade follow. A check

@@ -105,6 +105,7 @@ Register map
 ============
 
 The registers follow. Shadow registers take effect only by a commit.
+Write-only registers read as zero.
 
 ==========  ===================  ======  ===========================================================
 Address     Name                 Access  Function
@@ -113,7 +114,7 @@ Address     Name                 Access  Function
 0x001       STATUS               RO/W1C  sticky errors and page and commit state
 0x002       COMMIT               WO      bit 0 requests a commit of the shadow registers
 0x003       ACCESS_COMMAND       WO      command pulses per subband
-0x004       LFSR_SEED            RW      bits 15:0, loaded at the next window end
+0x004       LFSR_SEED            RW      bits 15:0, loaded at the next window end, reset ``0xACE1``
 0x005       ACCESS_CONFIG        RW      shadow: backoff and occupancy parameters
 0x006       SWAP                 WO      bit 0 requests a page swap
 0x008-00F   MAP0 to MAP7         RW      shadow: bin-to-subband map, eight bins a word
@@ -179,28 +180,30 @@ MAP, THRESHOLD and ENERGY
 of 0 to 3 maps the bin to that subband, and 4 to 7 leaves it unmapped. Every
 entry resets to 7. ``THRESHOLDs`` is compared with bits 35 to 4 of the
 subband's energy and resets to 0. ``ENERGY`` word ``2s`` holds bits 31:0 of
-subband ``s``'s last total, and word ``2s + 1`` holds bits 35:32.
+subband ``s``'s last total, and word ``2s + 1`` holds bits 35:32. Every
+``ENERGY`` word resets to 0.
 
 ACCESS_STATE
 ------------
 
 Each subband's state reads as follows.
 
-=======  ==================  ==========================================
-Bits     Field               Function
-=======  ==================  ==========================================
-1:0      state               0 OFF, 1 DEFER, 2 BACKOFF, 3 GRANTED
-13:4     backoff             ``N``
-23:14    contention_window   ``CW``
-27:24    defer_count         consecutive idle windows in ``DEFER``
-=======  ==================  ==========================================
+=======  ==================  =====  =============================================================
+Bits     Field               Reset  Function
+=======  ==================  =====  =============================================================
+1:0      state               0      0 OFF, 1 DEFER, 2 BACKOFF, 3 GRANTED
+13:4     backoff             0      ``N``
+23:14    contention_window   15     ``CW``
+27:24    defer_count         0      consecutive idle windows in ``DEFER``, held outside ``DEFER``
+=======  ==================  =====  =============================================================
 
 PAGE
 ----
 
 A read or write at ``0x100 + p`` (``p`` from 0 to 216) reaches entry ``p`` of
 the shadow page. The entry format is that of the specification's transmit
-mask section.
+mask section. Bits 31:28 are reserved and are written to the page as zero,
+so every entry written since power-up reads them as zero.
 
 Ordering
 ========
@@ -238,11 +241,13 @@ Shadow registers, commands and window ends
 ------------------------------------------
 
 The map, thresholds and ``ACCESS_CONFIG`` act only through a commit. A commit
-written in core cycle ``t`` is taken at the first window end at the
-accumulators after ``t``, and the window that begins there is the first to use
-the new values. A write to a shadow register after the commit was taken
-belongs to the next commit. ``ACCESS_COMMAND`` and ``LFSR_SEED`` act at the
-first window end at the state machines after the core cycle of the write.
+written in core cycle ``t`` is taken at the end of the window open at the
+accumulators in cycle ``t``, or at once when none is open there, and the next
+window to begin there is the first to use the new values. A write to a shadow register after the commit was taken
+belongs to the next commit. A write of ``ACCESS_COMMAND`` or ``LFSR_SEED``
+performed in core cycle ``t`` acts at the first window end that the state
+machines take in cycle ``t + 2`` or later, so one that meets a window end
+taken in cycle ``t + 1`` waits for the next.
 Which window end that is depends on the core cycle of the write, so a write in
 the last cycles of a window acts either at that window's end or at the next.
 A write issued at least 100 core cycles before a window's last sample reaches
@@ -266,8 +271,8 @@ A core reset alone, asserted in mid-traffic, has these effects at the ports.
 =================  =========================================================================
 Port or state      Outcome
 =================  =========================================================================
-sense_tready       low at once, high in the first cycle after the synchronized release
-txin_tready        low at once, high in the first cycle after the synchronized release
+sense_tready       low at once, high from the third rising edge of ``clk_core`` after ``rst_core_n`` rises
+txin_tready        low at once, high from the third rising edge of ``clk_core`` after ``rst_core_n`` rises
 txout_tvalid       low at once. Beats in the TX pipeline are discarded.
 status_valid       low at once. A window that has not reached its status beat is lost.
 reg_ack            a request in progress or waiting is served after the release
@@ -276,9 +281,10 @@ TX input           unaligned, zero gain until the first ``txin_tlast`` and the f
 Registers          reset values. Page contents are kept but not used until a swap.
 =================  =========================================================================
 
-The first accesses after a core reset behave as follows. A sample offered in
-the first cycle after the release is accepted and, without ``sense_tuser``,
-discarded. A TX beat offered then is accepted and sent with zero gain. A
+The first accesses after a core reset behave as follows. The first beat is
+taken at the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises. A
+sample offered then is accepted and, without ``sense_tuser``, discarded. A TX
+beat offered then is accepted and sent with zero gain. A
 register request is served as soon as its synchronized level is seen.
 
 A register reset alone drops ``reg_ack`` at once and returns ``reg_port`` to

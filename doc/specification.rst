@@ -20,12 +20,11 @@ The block is one flat level, ``kinneret_lbt``, hardened on ASAP7 with eight
 SRAM macros. The SoC holds two instances, one per carrier. The top-level
 parameter ``TAPS`` (taps per branch, 6 to 10) sets the size of the filter.
 
-The RTL is frozen at commit b824a0c, with ``TAPS`` at 6. It was first frozen
-at ef9de3e, and the first sign-off run (run 05) called for no change. The
-bench's ``swap_boundary`` run then failed on that RTL, since a ``SWAP`` and a
-page write performed in one core cycle met the symbol boundary a cycle apart,
-and b824a0c gives the ``SWAP`` pulse a second register stage. A later change
-to the RTL needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 955a5b7, with ``TAPS`` at 6. That commit stores
+the reserved bits of page entries as zero and loads each ``LFSR_SEED`` with
+its own write pulse, because two bench tests showed the earlier RTL breaking
+the interface datasheet's rules at the ports. A later change to the RTL needs
+a reason from a report, a review finding or a failing test.
 
 The main figures of the block follow.
 
@@ -94,8 +93,9 @@ synchronizers are not on scan chains.
 
 A core reset alone does the following.
 
-* ``sense_tready`` and ``txin_tready`` fall at once and rise in the first
-  cycle after the synchronized release.
+* ``sense_tready`` and ``txin_tready`` fall at once and rise at the third
+  rising edge of ``clk_core`` after ``rst_core_n`` rises, so the first beat
+  is taken at the fourth.
 * The sensing input is unaligned and discards samples until one with
   ``sense_tuser`` (section 3).
 * Pipeline valid bits, the window qualification, the accumulators' first-bin
@@ -148,14 +148,14 @@ Event                                  Outcome
 ``tuser`` at count 0                   normal
 ``tuser`` missing at count 0           framing error. Counting continues unchanged.
 ``tuser`` at count ``s`` ≠ 0           framing error. The open symbol is completed with zero samples
-                                       at counts ``s`` to 511 while ``sense_tready`` is low. The
-                                       marked sample is then accepted as count 0 of a new symbol, and
+                                       at counts ``s`` to 511, one a cycle, while offered samples
+                                       wait in the skid buffer. The marked sample is then accepted as count 0 of a new symbol, and
                                        this is a new alignment.
 ``tlast`` at count 511                 window end
 ``tlast`` at count ``s`` ≠ 511         framing error. The marked sample is accepted at count ``s``,
                                        the symbol is completed with zero samples at counts ``s+1`` to
-                                       511 while ``sense_tready`` is low, and the window ends on the
-                                       last zero sample.
+                                       511, one a cycle, while offered samples wait in the skid
+                                       buffer, and the window ends on the last zero sample.
 ``tlast`` missing at the window end    not detectable. The window goes on to the next ``tlast``.
 =====================================  ===============================================================
 
@@ -202,8 +202,9 @@ antenna and branch ``k`` symbols earlier. Samples from before the current
 alignment symbol are taken as zero. The output is ``y = sat16((S + 16) >> 5)``.
 
 A product is 22 bits and the sum at most 26 bits. Saturation is reachable: a
-full-scale sample pattern that matches the coefficient signs gives about
-43,000 before saturation.
+full-scale sample pattern (+511 and -512) that matches the coefficient signs
+gives about 47,800 before saturation at ``TAPS`` = 6 and about 58,600 at
+``TAPS`` = 10, and the figure rises with ``TAPS``.
 
 Prototype and coefficients
 --------------------------
@@ -399,19 +400,21 @@ At each window end, each subband applies the first rule that matches.
    draws ``N``. This window's assessment is not used.
 3. In ``GRANTED``, a pending ``release_success`` sets ``CW = 2^cw_min - 1``,
    and a pending ``release_failure`` sets ``CW = min(2·CW + 1, 2^cw_max - 1)``.
-   Either, or an occupancy count reaching ``mcot_windows`` (after it is
+   Either, or an occupancy count of at least ``mcot_windows`` (after it is
    incremented at this window end), leaves ``GRANTED`` for ``DEFER`` with
    defer count 0 and a new draw of ``N`` from the updated ``CW``. Otherwise
    the occupancy count is incremented and the state is held. The assessment
    is ignored in ``GRANTED``.
 4. In ``DEFER``, a busy window clears the defer count. An idle one increments
-   it, and once it reaches ``d`` the machine enters ``GRANTED`` if ``N = 0``
+   it, and once it is at least ``d`` the machine enters ``GRANTED`` if ``N = 0``
    and ``BACKOFF`` otherwise.
 5. In ``BACKOFF``, a busy window returns to ``DEFER`` with defer count 0 and
    ``N`` held. An idle one decrements ``N``, and the machine enters
    ``GRANTED`` when ``N`` reaches 0.
 
-Entering ``GRANTED`` clears the occupancy count. The defer count stops at
+A rule changes only the fields that it names, so a ``disable`` keeps ``N``,
+the defer count and the occupancy count. Entering ``GRANTED`` clears the
+occupancy count. The defer count stops at
 15 and the occupancy count at 255. If both releases are pending,
 ``release_success`` wins. ``CW`` resets to ``2^cw_min - 1`` of the reset
 parameters (15), and ``enable`` leaves it unchanged. Commands are pulses written
@@ -547,7 +550,10 @@ Latency
 
 Window latency counts from the cycle in which a window's last sample is
 accepted at the port to the cycle in which ``status_valid`` carries its beat.
-The bound is 96 cycles. The units' shares follow.
+A window ended by a misplaced ``sense_tlast`` at count ``s`` ends on an
+inserted zero sample, which is never accepted at the port, so its latency
+counts from the cycle of its last zero sample, ``511 - s`` cycles after the
+marked sample. The bound is 96 cycles. The units' shares follow.
 
 =====================  ======  =======================================================
 Unit                   Cycles  Work
