@@ -115,7 +115,7 @@ IR drop
 The static drop limit is 3% of the supply on each rail, and the block and the
 SoC grid share it, since their drops add. The block's share is the sign-off's,
 with the supply held ideal over the M9 pin shapes of each net, at TT and with
-the workload power of section 9. The drop along the SoC's M9 straps and above,
+the power of section 9. The drop along the SoC's M9 straps and above,
 down to the block's pins, is the SoC's share.
 
 .. include:: integration_figures.rst
@@ -415,8 +415,11 @@ Power at TT
 ===========
 
 Power is the sign-off's, at TT on the routed design with its extracted
-parasitics, from the activity of the testbench's full-rate workload at each
-grade's core period and 4.0 ns. The activity comes from a simulation without
+parasitics, at each grade's core period and 4.0 ns. Its activity is that of
+the testbench's power test, which follows the workload in one run. It is
+taken over 12,288 cycles in which the block accepts a sample and a TX
+subcarrier in every cycle, with every subband granted and a page of non-zero
+gains active, and the register port idle. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs have typical-only views,
 and their power is counted both by their Liberty and by the specification's
 estimates. These are 3.5 mW for each ``fakeram_256x64`` and 2 mW for each

@@ -22,7 +22,9 @@ Run 15 is the same with scan chains ordered by clock leaf and SRAMs clocked
 from the earliest leaf near them, and is release 1.2. Run 16 is one ``make
 signoff`` of both grades from a clean checkout, the 1062.5 MHz grade at
 941 ps and the 1200 MHz grade at 833 ps, with a row for each. The 1200 MHz
-grade's router left two markers, so run 16 is not a release.
+grade's router left two markers, so run 16 is not a release. Run 17 is the
+same at 2528e99 with the RTL repair of 955a5b7 and the power test, and is
+not a release either.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -45,6 +47,8 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 15     sign-off, hold repair  281aa8e       +46.2       0         +7.8      0            0 and 0      13,405
 16     sign-off, 941 ps       22ccd8d       +46.2       0         +7.8      0            0 and 0      13,405
 16     sign-off, 833 ps       22ccd8d       +12.0       0         +9.3      0            0 and 2      13,464
+17     sign-off, 941 ps       2528e99       +43.9       0         +9.6      0            0 and 0      --
+17     sign-off, 833 ps       2528e99       −31.0       −31.0     −81.9     0            0 and 3      --
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for

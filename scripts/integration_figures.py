@@ -1053,7 +1053,8 @@ def build_tables(builds):
     attempt("scan_chains", lambda: scan_chain_table(builds))
     attempt("port_slacks", lambda: port_slack_table(builds))
     attempt("power", lambda: per_grade_table(
-        "power", "The power below is the sign-off's at TT on the routed design, from the workload's activity.",
+        "power", "The power below is the sign-off's at TT on the routed design, from the activity of the power test's "
+        "stretch with sensing and the TX stream at full rate.",
         builds, ["Part"], power_keys(), power))
     attempt("arcs", lambda: per_grade_table(
         "arcs", "The arcs below are read from each grade's Liberty views, rise then fall, at the smallest input "

@@ -36,7 +36,7 @@ vars = { CORE_PERIOD = "833" }
 # cycle, with every subband granted.
 
 [power]
-workload = "test=workload"
+workload = "test=workload,then=power"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
