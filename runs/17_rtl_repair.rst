@@ -42,9 +42,13 @@ and IR drop ended in an error in both grades. The lines were::
     SIGNOFF FAIL kinneret_lbt (not signed off): 26 passed; failed: power, ir
 
 The configurations now name ``test=workload,then=power``, and power and IR
-drop were run again with ``--only power,ir`` on run 17's builds. Their
-result is in the closing figures below where it finished, and a full
-``make signoff`` with that name has not been run.
+drop were run again with ``--only power,ir --record`` on run 17's build of
+the 1062.5 MHz grade. Both pass. Power at TT is 84.84 mW over the power
+test's stretch of 11,563 ns (80.99 mW in run 16 with the TX stream idle),
+of which 7.38 mW is clock and 49.12 mW the macros' stated estimates, and the
+static IR drop is 0.91% (6.36 mV). On the 1200 MHz grade the same rerun
+stops at the workload's failure on its final netlist. A full ``make
+signoff`` with the corrected name has not been run.
 
 The 1062.5 MHz grade passed every other check, 26 in all, with the record
 written again. The 1200 MHz grade failed gatesim, equiv, rtl, crossings,
@@ -65,6 +69,8 @@ Cell area                          8,489.6 µm²    8,541.7 µm²    not read
 ECO hold buffers, rerouted nets    not listed     19, 312        32, 414
 ECO router violations              0              0              3
 Window latency                     93 cycles      93 cycles      93 cycles
+Power at TT                        80.99 mW       84.84 mW       not run
+Static IR drop                     0.91%          0.91%          not run
 =================================  =============  =============  ==============
 
 Open

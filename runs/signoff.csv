@@ -16,6 +16,7 @@ kinneret_lbt,exceptions,16
 kinneret_lbt,hold_slack_ns,0.009628
 kinneret_lbt,max_delays_ns,4.941
 kinneret_lbt,period_ns,0.941
+kinneret_lbt,power_mw,84.8353
 kinneret_lbt,setup_slack_ns,0.04392
 kinneret_lbt,synth_cells,59442
 kinneret_lbt,timed_endpoints,31376
