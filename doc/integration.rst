@@ -419,7 +419,9 @@ parasitics, at each grade's core period and 4.0 ns. Its activity is that of
 the testbench's power test, which follows the workload in one run. It is
 taken over 12,288 cycles in which the block accepts a sample and a TX
 subcarrier in every cycle, with every subband granted and a page of non-zero
-gains active, and the register port idle. The activity comes from a simulation without
+gains active, and the register port idle. The generated figures of this
+datasheet are still run 16's, whose power came from the workload with the TX
+stream idle, and run 17 gives 84.84 mW at TT in the 1062.5 MHz grade. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs have typical-only views,
 and their power is counted both by their Liberty and by the specification's
 estimates. These are 3.5 mW for each ``fakeram_256x64`` and 2 mW for each
