@@ -176,11 +176,14 @@ proc scan_new_order {flops arrivals window radius} {
 # ----------------------------------------------------------------------------
 
 # The scan output port keeps its buffers, whose first input moves from the
-# old last flop's output to the new one's
+# old last flop's output to the new one's. A repair buffer on the way can
+# also drive functional loads, and moving its input would move them too, so
+# the walk stops at the first net with a load beside the exit path.
 proc scan_exit_pin {block chain old_last} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net  [$port getNet]
   set pin  $port
+  set exit ""
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver [scan_driver $net]
     if {$driver eq "NULL"} {
@@ -188,7 +191,13 @@ proc scan_exit_pin {block chain old_last} {
     }
     set inst [$driver getInst]
     if {$inst eq $old_last} {
+      if {$exit ne ""} {
+        return $exit
+      }
       return $pin
+    }
+    if {$exit eq "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      set exit $pin
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
