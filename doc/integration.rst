@@ -30,9 +30,11 @@ spot with the same abstract. Each grade has its own netlists, parasitics,
 Liberty views, SDC views, power, slacks and cell counts (section 10.1).
 
 Every measured figure in this datasheet stands in a table of the datasheet's
-figures file, which ``scripts/integration_figures.py`` writes from the two
-build folders and the sign-off report of each grade. The first line of that
-file names the commit and the release run of each grade. A table has one
+figures file, which ``scripts/integration_figures.py`` writes from the
+build folder and the sign-off report of each grade. The first line of that
+file names the commit and the release run of each grade. The file of run 18
+gives the 1062.5 MHz grade alone, since the 1200 MHz grade's ECO stage
+stopped in that run and left no final database. A table has one
 column for each grade where the grades differ, and a single column where
 they must agree, in which case the script has found both builds equal. It
 takes a grade's sign-off report only if the sign-off read the final
@@ -419,9 +421,8 @@ parasitics, at each grade's core period and 4.0 ns. Its activity is that of
 the testbench's power test, which follows the workload in one run. It is
 taken over 12,288 cycles in which the block accepts a sample and a TX
 subcarrier in every cycle, with every subband granted and a page of non-zero
-gains active, and the register port idle. The generated figures of this
-datasheet are still run 16's, whose power came from the workload with the TX
-stream idle, and run 17 gives 84.84 mW at TT in the 1062.5 MHz grade. The activity comes from a simulation without
+gains active, and the register port idle. The figures below come from
+run 18. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs have typical-only views,
 and their power is counted both by their Liberty and by the specification's
 estimates. These are 3.5 mW for each ``fakeram_256x64`` and 2 mW for each

@@ -24,7 +24,10 @@ signoff`` of both grades from a clean checkout, the 1062.5 MHz grade at
 941 ps and the 1200 MHz grade at 833 ps, with a row for each. The 1200 MHz
 grade's router left two markers, so run 16 is not a release. Run 17 is the
 same at 2528e99 with the RTL repair of 955a5b7 and the power test, and is
-not a release either.
+not a release either. Run 18 is the same at e7f0a05 with the scan chain
+exit mended. It signs off the 1062.5 MHz grade, and its 833 ps row gives
+the flow's estimate on the routed database, since the grade's ECO stage
+stopped.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -49,6 +52,8 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 16     sign-off, 833 ps       22ccd8d       +12.0       0         +9.3      0            0 and 2      13,464
 17     sign-off, 941 ps       2528e99       +43.9       0         +9.6      0            0 and 0      --
 17     sign-off, 833 ps       2528e99       −31.0       −31.0     −81.9     0            0 and 3      --
+18     sign-off, 941 ps       e7f0a05       +43.9       0         +9.6      0            0 and 0      13,457
+18     detail_route, 833 ps  e7f0a05       +10.9       0         +3.7      0            not run, 0   --
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
