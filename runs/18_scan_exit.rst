@@ -69,8 +69,13 @@ pass::
 So the grade has no final database, and the checks that read it fail. A
 sign-off of its stopped build gave 6 checks passed and each other failure
 under a pending row. The abstract comparison failed for want of the grade's
-abstract. The stop was not diagnosed further, and no closure work was done
-on the grade.
+abstract.
+
+A rerun of the ECO script up to its routing step, on the same routed
+database, shows that the pin's net (``net4159``, a scan enable branch) kept
+its wire and that no new cell stands within 2 µm of the flip-flop. The stop
+therefore falls on a net that the ECO did not touch. No closure work was
+done on the grade.
 
 =================================  =============  =============  ==============
 Figure                             Run 17, 941    Run 18, 941    Run 18, 833
