@@ -127,12 +127,15 @@ estimate_parasitics -placement
 # SRAM clocks
 # ----------------------------------------------------------------------------
 
-# Each SRAM takes the earliest leaf net whose buffer stands within the
-# radius of its clock pin. Its inputs have a 50 ps hold time, and on the
-# nearest leaf each write data bit took about three hold buffers (run 14).
-# Run 15 tried tree nets one to three levels up. Their long clock wire and
-# the pin's load on an upper net took back most of the advance and widened
-# the flop skew from 52 to 67 ps, so only leaves are taken.
+# Each SRAM is clocked by a buffer of its own beside its clock pin, fed from
+# the net that drives the earliest leaf whose buffer stands within the
+# radius. Its inputs have a 50 ps hold time, and on the nearest leaf each
+# write data bit took about three hold buffers (run 14). Hung on the leaf
+# itself, it came after the loaded leaf buffer and up to 15 um of leaf wire,
+# 10 to 21 ps after the flops that write it (run 18). Run 15 tried tree nets
+# one to three levels up with no buffer. Their long clock wire and the pin's
+# load on an upper net took back most of the advance and widened the flop
+# skew from 52 to 67 ps.
 set sram_report {}
 foreach entry $sram_clocks {
   lassign $entry inst root_name
@@ -174,7 +177,18 @@ foreach entry $sram_clocks {
     error "cts: no leaf net below $root_name for [$inst getName]"
   }
   lassign $best net dist
-  $clock_pin connect $net
+
+  set feed     [[[driver_of $net] findITerm A] getNet]
+  set index    [llength $sram_report]
+  set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] clkbuf_sram_$index]
+  set sram_net [odb::dbNet_create $block clknet_sram_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set net $sram_net
   lappend sram_report [list $inst [$net getName] [ord::dbu_to_microns $dist] [input_register_clocks $inst]]
 }
 
