@@ -5,7 +5,7 @@
 foreach name {INPUT_DB OUTPUT_DB REPORT_DIR WORK_DIR SLOW_LIB_FILES FAST_LIB_FILES SDC_FUNC
               SET_RC_TCL RCX_RULES DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
               MIN_CLK_ROUTING_LAYER ECO_ROUTE_STEPS PORT_DRIVER PORT_BUFFER_EXEMPT ECO_HOLD_MARGIN HOLD_FINAL_MARGIN
-              M7_MAX_WIDTH ECO_HALO_X ECO_HALO_Y ECO_EDITS} {
+              M7_MAX_WIDTH ECO_HALO_X ECO_HALO_Y ECO_EDITS ECO_ROUTING DETAIL_ROUTE_ITERATIONS} {
   if {![info exists ::env($name)] || ($::env($name) eq "" && $name ne "ECO_EDITS")} {
     error "eco: $name is not set (flow/settings.mk or the environment)"
   }
@@ -40,6 +40,12 @@ foreach edit $edits {
   }
 }
 puts "eco: edits {$edits}"
+
+set routing $::env(ECO_ROUTING)
+if {$routing ni {incremental full}} {
+  error "eco: ECO_ROUTING is '$routing', not incremental or full"
+}
+puts "eco: $routing routing"
 
 proc slack_figures {} {
   return [list \
@@ -250,11 +256,15 @@ dict for {name pins} $pins_after {
 
 global_route -end_incremental
 
-# Routed wires as they were before extraction
+# Routed wires as they were before extraction. Full routing keeps none of
+# them, and every net is routed again along its guide.
 dict for {name copy} $held_wires {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || $routing eq "full"} {
     odb::dbWire_destroy $copy
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     continue
   }
   odb::dbWire_destroy [$net getWire]
@@ -376,30 +386,46 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# The router's own schedule rips up every net in its first pass, which lays
-# the open nets across the kept wires. Here the first pass is incremental
-# (rip-up mode 3), which routes only the open nets round the kept wires, and
-# the later passes (mode 0) mend markers only.
+# The database as routing starts, so that a stop can be replayed
 set drc_report $::env(REPORT_DIR)/eco_drc.rpt
-detailed_route \
-  -output_drc $drc_report \
-  -output_maze $::env(WORK_DIR)/eco_maze.log \
-  -single_step_dr \
-  -verbose 1
+write_db $::env(WORK_DIR)/eco_route_start.odb
 
-# The incremental pass still visits every tile, so it takes tiles of 14
-# gcells, which halves its time against 7 with the same result.
-#            size  offset  maze  drc  marker  fixed  decay  ripup  guide
-drt::step_dr 14    0       3     8    32      8      0.95   3      1
-set steps 1
-set offsets {-2 -5 -1 -3 -4 -6}
-while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
-  set offset [lindex $offsets [expr {($steps - 1) % [llength $offsets]}]]
-  drt::step_dr 7 $offset 3 8 32 8 0.95 0 1
-  incr steps
-  puts "eco: routing step $steps, [detailed_route_num_drvs] violations"
+# Full routing lays every net again along its guide on the router's own
+# schedule, as the detailed route stage does. Incremental routing keeps the
+# untouched wires. The router's own schedule rips up every net in its first
+# pass, which lays the open nets across the kept wires, so there the first
+# pass is incremental (rip-up mode 3) and routes only the open nets round
+# the kept wires, and the later passes (mode 0) mend markers only.
+
+if {$routing eq "full"} {
+  detailed_route \
+    -output_drc $drc_report \
+    -output_maze $::env(WORK_DIR)/eco_maze.log \
+    -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  set steps 0
+} else {
+  detailed_route \
+    -output_drc $drc_report \
+    -output_maze $::env(WORK_DIR)/eco_maze.log \
+    -single_step_dr \
+    -verbose 1
+
+  # The incremental pass still visits every tile, so it takes tiles of 14
+  # gcells, which halves its time against 7 with the same result.
+  #            size  offset  maze  drc  marker  fixed  decay  ripup  guide
+  drt::step_dr 14    0       3     8    32      8      0.95   3      1
+  set steps 1
+  set offsets {-2 -5 -1 -3 -4 -6}
+  while {[detailed_route_num_drvs] > 0 && $steps < $::env(ECO_ROUTE_STEPS)} {
+    set offset [lindex $offsets [expr {($steps - 1) % [llength $offsets]}]]
+    drt::step_dr 7 $offset 3 8 32 8 0.95 0 1
+    incr steps
+    puts "eco: routing step $steps, [detailed_route_num_drvs] violations"
+  }
+  drt::step_end
 }
-drt::step_end
 
 # The router's markers say nothing of a net left open, so every signal net
 # with two or more connections must have a wire
@@ -451,6 +477,7 @@ puts $report [format "vias_narrowed              %d" [llength $narrowed]]
 puts $report [format "nets_rerouted              %d" $rerouted]
 puts $report [format "nets_kept                  %d" $kept]
 puts $report [format "nets_near_new_cells        %d" $near_nets]
+puts $report [format "routing                    %s" $routing]
 puts $report [format "routing_steps              %d" $steps]
 puts $report [format "router_violations          %d" $violations]
 puts $report [format "open_nets                  %d" [llength $open_nets]]

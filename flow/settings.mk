@@ -286,5 +286,9 @@ export ECO_HALO_Y        = 0.27
 # Routing passes at most, the incremental first pass included
 export ECO_ROUTE_STEPS   = 16
 
+# Incremental routing round the kept wires, or full routing along every
+# guide, which make falls back to when the incremental pass stops
+export ECO_ROUTING      ?= incremental
+
 ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN HOLD_FINAL_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \
-                           ECO_HALO_X ECO_HALO_Y
+                           ECO_HALO_X ECO_HALO_Y ECO_ROUTING DETAIL_ROUTE_ITERATIONS
