@@ -131,17 +131,8 @@ $(BUILD)/8_global_route.odb: $(STAMPS)/global_route.sha256
 $(BUILD)/9_detail_route.odb: $(STAMPS)/detail_route.sha256
 	$(call openroad_stage,detail_route,$(BUILD)/8_global_route.odb)
 
-# The incremental pass can stop at a pin without access point (DRT-1231) on
-# a net that no edit touched, as run 18's did. The stage then starts again
-# from the routed database and routes every net along its guide.
-ECO_STAGE = INPUT_DB=$(BUILD)/9_detail_route.odb OUTPUT_DB=$@ NETLIST=$(BUILD)/1_synth.v \
-            openroad -exit -no_init -threads $(THREADS) flow/eco.tcl 2>&1
-
 $(BUILD)/10_eco.odb: $(STAMPS)/eco.sha256
-	@mkdir -p $(LOGS) $(REPORTS)
-	$(ECO_STAGE) | tee $(LOGS)/10_eco.log || \
-	    { grep -q 'DRT-1231' $(LOGS)/10_eco.log && ECO_ROUTING=full $(ECO_STAGE) | tee $(LOGS)/10_eco_full.log; }
-	@test -s $@
+	$(call openroad_stage,eco,$(BUILD)/9_detail_route.odb)
 
 # ----------------------------------------------------------------------------
 # Final views

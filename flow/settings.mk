@@ -286,9 +286,11 @@ export ECO_HALO_Y        = 0.27
 # Routing passes at most, the incremental first pass included
 export ECO_ROUTE_STEPS   = 16
 
-# Incremental routing round the kept wires, or full routing along every
-# guide, which make falls back to when the incremental pass stops
-export ECO_ROUTING      ?= incremental
+# Full routing along every guide, or incremental routing round the kept
+# wires. The incremental passes stopped at a pin without access point on an
+# untouched net in run 18, and left M3 spacing markers at kept wires that
+# they cannot move in runs 16 and 19.
+export ECO_ROUTING      ?= full
 
 ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN HOLD_FINAL_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \
                            ECO_HALO_X ECO_HALO_Y ECO_ROUTING DETAIL_ROUTE_ITERATIONS
