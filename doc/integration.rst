@@ -32,9 +32,8 @@ Liberty views, SDC views, power, slacks and cell counts (section 10.1).
 Every measured figure in this datasheet stands in a table of the datasheet's
 figures file, which ``scripts/integration_figures.py`` writes from the
 build folder and the sign-off report of each grade. The first line of that
-file names the commit and the release run of each grade. The file of run 18
-gives the 1062.5 MHz grade alone, since the 1200 MHz grade's ECO stage
-stopped in that run and left no final database. A table has one
+file names the commit and the release run of each grade, which is run 19 for
+both grades. A table has one
 column for each grade where the grades differ, and a single column where
 they must agree, in which case the script has found both builds equal. It
 takes a grade's sign-off report only if the sign-off read the final
@@ -220,7 +219,8 @@ which is 47.05 ps at 941 ps and 41.65 ps at 833 ps for ``clk_core``. The
 clock slew limit is 60 ps at TT.
 
 The tree is built from ``BUFx12_ASAP7_75t_L`` at every level. Each SRAM's
-clock pin hangs on the earliest leaf within 15 µm of it, and each scan chain
+clock pin has a buffer of its own, fed from the net that drives the earliest
+leaf within 15 µm of the pin, and each scan chain
 is ordered by the clock leaf of its flip-flops once the tree is built (section
 7). Hold is repaired to 10 ps at FF after the tree, 12 ps after global route
 and 10 ps in the ECO stage, on top of the 8 ps of hold uncertainty, and the
@@ -422,7 +422,7 @@ the testbench's power test, which follows the workload in one run. It is
 taken over 12,288 cycles in which the block accepts a sample and a TX
 subcarrier in every cycle, with every subband granted and a page of non-zero
 gains active, and the register port idle. The figures below come from
-run 18. The activity comes from a simulation without
+run 19. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs have typical-only views,
 and their power is counted both by their Liberty and by the specification's
 estimates. These are 3.5 mW for each ``fakeram_256x64`` and 2 mW for each

@@ -725,9 +725,11 @@ with 28 ps of setup uncertainty and 5% derates on cells and nets, and 10% on
 the macros.
 
 Both trees use LVT ``BUFx12`` buffers. The eight SRAM clock pins are taken
-off ``clk_core`` while the tree is built and then joined to a leaf of the
-tree, so that one tree clocks both. Each SRAM takes the earliest leaf whose
-buffer lies within 15 µm of its clock pin. Its inputs hold for 50 ps, and the
+off ``clk_core`` while the tree is built and then joined to the tree, so that
+one tree clocks both. Each SRAM has a ``BUFx12`` of its own beside its clock
+pin, fed from the net that drives the earliest leaf whose buffer lies within
+15 µm of the pin. It is then clocked one lightly loaded buffer after that
+net, ahead of the leaf's own flip-flops. Its inputs hold for 50 ps, and the
 flops that write it reach it through one inverter, so every bit of an SRAM
 clocked after those flops needs hold buffers. The tree is built without the
 tree builder's obstruction-aware mode. In that mode the branch points that
@@ -739,11 +741,22 @@ Hold is repaired at FF on top of the constraints' 8 ps of hold uncertainty
 and 5% derates, to a margin of 10 ps after the tree and of 12 ps after
 global route, where the clock nets have their routes. The ECO stage repairs
 to 10 ps on its estimate against the routed extraction, and the flow keeps
-at least 5 ps on the final extraction. In run 15 the tree, global route and
-ECO stages added 1,196, 261 and 37 hold buffers, and sign-off reads a mean
-arrival of 284.1 ps at SS and 166.5 ps at FF for ``clk_core``, 89.3 ps at SS
-for ``clk_reg``, 40.0 ps of skew, a clock slew of at most 41.0 ps at TT, and
-the registers at ports within 14.1 ps of the mean.
+at least 5 ps on the final extraction. The table below gives the tree of
+run 19 in each grade, with the hold buffers that each stage added and the
+clock figures that sign-off reads on the final extraction.
+
+=====================================  ==================  ==================
+Figure                                 1062.5 MHz grade    1200 MHz grade
+=====================================  ==================  ==================
+Hold buffers, tree stage               1,599               1,466
+Hold buffers, global route             171                 126
+Hold buffers, ECO stage                20                  23
+``clk_core`` mean arrival, SS and FF   273.2 and 160.7 ps  272.6 and 160.0 ps
+``clk_reg`` mean arrival, SS           89.0 ps             88.5 ps
+Clock skew over registers              50.0 ps             57.7 ps
+Clock slew at TT, largest              21.1 ps             21.5 ps
+Port registers from the mean, SS       17.7 ps             18.3 ps
+=====================================  ==================  ==================
 
 The period of 941 ps leaves about 850 ps for logic at SS once the 28 ps of
 uncertainty, the flip-flop's setup and clock-to-output times and 5% of
@@ -801,15 +814,20 @@ An ECO stage on the routed database is written for late repairs: port
 buffers, hold to 10 ps at FF against the routed extraction, and narrower
 via arrays on M7. Its repair times the new buffers' nets with estimated
 wires, which misjudged a neighbouring endpoint by 4.8 ps in run 14, so it
-repairs to 5 ps more than the flow keeps. The stage extracts the routed database for its timing,
-and extraction rewrites the wires in a form that the router reads back with
-shorts and area markers, so each wire is held aside and put back before the
-router runs. A new cell lands under kept wires that have lost their guides,
-so every kept net with a wire on M1 to M3 within 0.5 µm and one row of a new
-cell is routed again along its guide (run 13). The stage then counts the
-signal nets left without a wire. The final views are written from the
-stage's database. Every class of run 06 was still fixed at the stage that
-caused it, and the stage adds only the hold margin and any late repair.
+repairs to 5 ps more than the flow keeps. The stage extracts the routed
+database for its timing, and then routes every net again along its guide on
+the router's own schedule, as the detailed route stage does. It counts the
+signal nets left without a wire. Its incremental mode, selectable with
+``ECO_ROUTING=incremental``, keeps the untouched wires instead. Extraction
+rewrites the wires in a form that the router reads back with shorts and
+area markers, so that mode holds each wire aside and puts it back before the
+router runs, and it routes again every kept net with a wire on M1 to M3
+within 0.5 µm and one row of a new cell (run 13). That mode stopped at a pin
+without an access point (DRT-1231) on a net that no edit had touched in run
+18, and its marker passes, which move no wire that has lost its guide,
+left M3 spacing markers in runs 16 and 19. The final views are written from the stage's
+database. Every class of run 06 was still fixed at the stage that caused it,
+and the stage adds only the hold margin and any late repair.
 
 The final stage writes the database, the DEF, the netlist without fill, decap
 and tap cells, an abstract LEF, the SDC and the SPEF from the kit's extraction

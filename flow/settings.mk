@@ -287,9 +287,9 @@ export ECO_HALO_Y        = 0.27
 export ECO_ROUTE_STEPS   = 16
 
 # Full routing along every guide, or incremental routing round the kept
-# wires. The incremental passes stopped at a pin without access point on an
-# untouched net in run 18, and left M3 spacing markers at kept wires that
-# they cannot move in runs 16 and 19.
+# wires. The incremental mode stopped at a pin without access point on an
+# untouched net in run 18, and its marker passes left M3 spacing markers
+# in runs 16 and 19.
 export ECO_ROUTING      ?= full
 
 ECO_SETTINGS             = ECO_EDITS ECO_HOLD_MARGIN HOLD_FINAL_MARGIN PORT_BUFFER_EXEMPT M7_MAX_WIDTH ECO_ROUTE_STEPS FILL_CELLS RCX_RULES \

@@ -27,7 +27,10 @@ same at 2528e99 with the RTL repair of 955a5b7 and the power test, and is
 not a release either. Run 18 is the same at e7f0a05 with the scan chain
 exit mended. It signs off the 1062.5 MHz grade, and its 833 ps row gives
 the flow's estimate on the routed database, since the grade's ECO stage
-stopped.
+stopped. Run 19 has the SRAM clock buffers and the ECO's full routing. Its
+stages up to detailed routing come from one ``make signoff`` from a clean
+checkout of 02ffd14, and its ECO stages and sign-off from ``make signoff``
+at 7cbcc68 on that build. It signs off both grades.
 
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Overflow     DRC          Area (µm²)
@@ -53,7 +56,9 @@ Run    Stage                  Commit        WNS (ps)    TNS (ps)  Hold      Over
 17     sign-off, 941 ps       2528e99       +43.9       0         +9.6      0            0 and 0      --
 17     sign-off, 833 ps       2528e99       −31.0       −31.0     −81.9     0            0 and 3      --
 18     sign-off, 941 ps       e7f0a05       +43.9       0         +9.6      0            0 and 0      13,457
-18     detail_route, 833 ps  e7f0a05       +10.9       0         +3.7      0            not run, 0   --
+18     detail_route, 833 ps   e7f0a05       +10.9       0         +3.7      0            not run, 0   --
+19     sign-off, 941 ps       7cbcc68       +44.3       0         +9.1      0            0 and 0      13,446
+19     sign-off, 833 ps       7cbcc68       +10.9       0         +9.0      0            0 and 0      13,495
 =====  =====================  ============  ==========  ========  ========  ===========  ===========  ============
 
 Area is the cell and macro area of the run's last stage, by Liberty for
