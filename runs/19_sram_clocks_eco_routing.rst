@@ -202,5 +202,6 @@ Open
   earlier at FF. Feeding the SRAM buffers from it would cost their inputs
   that much setup, and was not tried.
 * The registers behind the clock gates stay about 36 ps early at SS.
-* Release 1.3 was not made, and ``signoff run --release`` was run on this
-  build as the README gives.
+* Release 1.3 was not made. ``signoff run --release`` on this build at
+  7492f2b ended ``SIGNOFF PASS`` with 29 checks passed in each grade, in
+  761 s and 922 s.
